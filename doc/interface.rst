@@ -345,9 +345,10 @@ pointer and writes the return address at the new top, wrapping over the oldest e
 depth was already 4 it stays 4 and the sticky bit ``RS_OVF`` is set. ``RET`` reads the entry at
 the pointer and moves the pointer back. When the depth was 0 it reads whatever that entry holds
 and sets ``RS_UNF``. A cold reset clears the entries, pointer and depth. A flush sets the
-depth to 0 and leaves the entries and pointer.
+depth to 0 (see Flush).
 
-There are four 16-bit loop counters, cleared by a cold reset and left alone by a flush.
+There are four 16-bit loop counters, cleared by a cold reset. A flush leaves them undefined
+(see Flush).
 
 Conditions
 ~~~~~~~~~~
@@ -417,7 +418,12 @@ cycle *f* + 1. Slots shown in cycle *f* count as delivered. Macro-ops accepted f
 normally. The return stack's depth becomes
 0, and the credits reserved by discarded work return to the counter. ``alloc_credit`` in cycle
 *f* counts as usual. A flush leaves ``RUN``, ``LOCK``, the stores, the match and override
-registers, the loop counters and the error log alone.
+registers and the error log alone.
+
+A sequencing word that is decoded in cycle *f* itself still acts on the loop counters and the
+return stack, although its slots are discarded. After a flush the loop counters, the return
+stack's pointer and its entries are therefore undefined, and a flow must load a counter before
+its first ``LOOP`` and must not return without a call.
 
 A warm reset of the core reaches the sequencer as ``be_flush``.
 
@@ -470,7 +476,9 @@ write whose ``wstrb`` is not 0xF gets SLVERR and changes nothing.
      - ``CONFIG``
      - [7:0] ``PATCH_SLOTS``, [15:8] ``ALLOC_CREDITS`` (32); writes are ignored
 
-Match slots at or beyond ``PATCH_SLOTS`` and every other address get SLVERR. Reads that get
+A cold reset clears the enable bits of the match and override registers, but not their line,
+target, key and address fields, which read as undefined until written. Match slots at or
+beyond ``PATCH_SLOTS`` and every other address get SLVERR. Reads that get
 SLVERR return 0. Bits that a table gives no meaning read 0 and ignore writes.
 
 Access policy
@@ -555,7 +563,7 @@ which synchronizes assertion and release alike.
    the return stack, the loop counters, the match and override enables, ``RUN``, ``LOCK``, the
    sticky bits and the error log are cleared, and the credit counter returns to 32.
    ``alloc_credit`` is ignored. The stores keep their contents. The AXI domain learns of the
-   reset within two ``axi_clk`` cycles and lowers its ready outputs. An AXI transfer accepted
+   reset within three ``axi_clk`` cycles and lowers its ready outputs. An AXI transfer accepted
    before that, or waiting in the slave, completes with SLVERR and changes nothing. The ready
    outputs rise again once both domains are out of reset. Because ``RUN`` is 0 after the reset,
    no macro-op is accepted until software sets it.
@@ -566,5 +574,7 @@ which synchronizes assertion and release alike.
    A request already taken completes in the core, and its response is dropped. The sequencer
    keeps running. The ready outputs rise again once both domains are out of reset.
 
-An access offered in the first cycle after either reset ends waits for the ready outputs and
-then completes normally. In ``scan_mode`` the synchronizers are bypassed.
+Each reset must be held for at least eight ``core_clk`` cycles. An access offered in the first
+cycle after either reset ends then waits for the ready outputs and completes normally. A store
+or patch line write (word 7) that meets the assertion of ``core_rst_n`` gets SLVERR, and the
+line may or may not have been written. In ``scan_mode`` the synchronizers are bypassed.

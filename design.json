@@ -1,0 +1,43 @@
+{
+  "top": "useq",
+  "files": [
+    "rtl/useq_pla_pkg.sv",
+    "rtl/useq_clock_gate.sv",
+    "rtl/useq_reset_sync.sv",
+    "rtl/useq_sync2.sv",
+    "rtl/useq_sram_256x256.sv",
+    "rtl/useq_sram_64x256.sv",
+    "rtl/useq_csr_axi.sv",
+    "rtl/useq_csr_core.sv",
+    "rtl/useq_csr.sv",
+    "rtl/useq_decq.sv",
+    "rtl/useq_entry.sv",
+    "rtl/useq_patch_check.sv",
+    "rtl/useq_nxt.sv",
+    "rtl/useq_store.sv",
+    "rtl/useq_steer.sv",
+    "rtl/useq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "axi_clk", "period_ns": 2.2222, "target_ns": 2.2222}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "useq_tb",
+    "files": ["model/useq_model_pkg.sv", "tb/useq_tb_pkg.sv", "tb/useq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/useq_model_pkg.sv",
+  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/useq_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

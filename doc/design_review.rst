@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and a
+second reading of the plan later added the cases S1 to S5. Each row gives the failing case as it
+was worked through, its severity, the fix now in the specification, and the test or run that
+covers it. Runs are those of the top-level testbench (``+test=NAME``) unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With 16 credits the credit round trip (reserved in N, on the port four cycles later,
+       returned, registered at the pin) limits a straight-line flow to 3.2 micro-ops a cycle
+     - serious
+     - ``ALLOC_CREDITS`` is 32, so two cycles of allocation turnaround still give four a cycle.
+       The integration notes state it as what allocation must provide
+     - ``workload`` (``FIGURE uops_per_cycle`` with credits returned one cycle after
+       receipt), ``credits`` (starved allocation, no overflow)
+   * - R2
+     - A toggle handshake between the two clocks is left out of step when one domain is reset
+       alone, so the core replays a stale or phantom access
+     - serious
+     - Four-phase request and acknowledge, both ends cleared while either domain is in reset,
+       AXI readies low until both domains are out of reset
+     - ``axi_reset``, ``core_reset`` (each reset alone in mid-traffic, then an access in the
+       first cycle after it ends)
+   * - R3
+     - A window starting at offset 2 of a line whose successor is patched was sent to the patch
+       target at offset 2, delivering the wrong micro-ops
+     - serious
+     - A hit on the second line only cuts the window after the first line. The next fetch is
+       the patch target at offset 0
+     - ``patches`` (all four offsets, reached sequentially and by branch)
+   * - R4
+     - A flush registered at the pin arrives one cycle too late to stop the output registers
+       from showing flushed micro-ops
+     - serious
+     - The flush pin clears the output valid bits directly, with the pin at the east end of the
+       south edge. Reserved credits of discarded work return
+     - ``flush`` (flush at every stage of a flow), timing of the ``be_flush`` path
+   * - R5
+     - A late SRAM clock raises the hold requirement on 2,656 macro inputs to four or more
+       buffers each
+     - serious
+     - SRAM clock pins are placed about 50 ps ahead of the registers that drive them, with no
+       multicycle on the write data
+     - first clock tree run (macro against register arrival, FF hold slack, hold buffers)
+   * - R6
+     - The ECO may touch 3% of instances, too few to buy back 44 ps on every core path with
+       the SLVT cap binding
+     - serious
+     - The base is repaired against 1,066.7 ps where that is cheap, with SLVT up to about 30%,
+       while its constraints stay at 900 MHz
+     - placed and routed timing reported against both periods, Vt share script
+   * - R7
+     - ``core_rst_n`` falls in mid-cycle while a transfer is offered, and a registered ready
+       stays high to the end of the cycle
+     - serious
+     - ``dec_ready`` is gated by the ``core_rst_n`` pin after its register. The AXI readies are
+       handled by S3 below
+     - ``core_reset`` (reset asserted between clock edges with a transfer offered)
+   * - R8
+     - ``core_rst_n`` alone restarts the credit counter full while allocation still holds
+       slots, so allocation overflows
+     - serious
+     - ``core_rst_n`` is stated to reset allocation too, and ``alloc_credit`` is ignored during
+       the reset
+     - ``core_reset`` (credits outstanding at the reset)
+   * - R9
+     - A warm reset on ``core_rst_n`` cleared ``LOCK`` and opened the signed store to writes
+     - minor
+     - ``core_rst_n`` is the cold reset only. A warm reset reaches the sequencer as
+       ``be_flush``
+     - ``policy`` (store write after ``LOCK``, after a flush and after ``core_rst_n``)
+   * - R10
+     - The planned cell split had no line for clock tree, hold and repair buffers
+     - minor
+     - A line of 5,000 cells for them. The split is replaced by the first synthesis
+     - first synthesis cell count by unit
+   * - S1
+     - A window that spans two lines passes a taken branch or a flow end, and delivers two
+       micro-ops of other code. It was also open which of the two sequencing words acts
+     - serious
+     - Only the first line's word acts. A control word cuts the window after its own line, and
+       the next line's word acts when that line leads a later window
+     - ``windows`` (every entry offset, every control word)
+   * - S2
+     - Allocation holds all 32 slots when the core takes a warm reset. If allocation forgets
+       the credits it owes, the counter stays at 0 and the sequencer hangs
+     - serious
+     - The interface specification requires allocation to return a credit for every slot that
+       it received, across its own warm reset. The sequencer cannot tell which slots
+       allocation dropped, so the duty lies with allocation
+     - ``flush`` (flush with allocation stalled, credits returned after it)
+   * - S3
+     - Gating the AXI readies with ``core_rst_n`` lets master and slave disagree about a
+       transfer when the core reset asserts late in an ``axi_clk`` cycle
+     - serious
+     - AXI readies come from registers, gated only by ``axi_rst_n``, which the master shares.
+       The AXI domain learns of the core reset through a synchronizer, and a transfer that it
+       accepted meanwhile completes with SLVERR
+     - ``core_reset``
+   * - S4
+     - A reset that asserts asynchronously reaches flops of the other, running domain, which
+       can capture it in different cycles and hang the handshake
+     - serious
+     - Each domain sees the other's reset only through a two-stage synchronizer of its own
+       clock, which synchronizes assertion and release
+     - ``axi_reset``, ``core_reset``; crossings check of the sign-off run
+   * - S5
+     - Power via stacks from M6 to M8 land on M7 and can cut the tracks reserved for the
+       core's wiring, which block checks do not see
+     - serious
+     - The grid must keep its M7 landing pads off reserved tracks. The floorplan check counts
+       power shapes on reserved M7 tracks
+     - floorplan check (``scripts/check_floorplan``)

@@ -1,0 +1,45 @@
+Integration notes
+=================
+
+These notes are for the core's integration team. They state what the sequencer expects of its
+neighbours and of the level above it.
+
+Allocation
+----------
+
+Allocation must provide 32 entries for the sequencer's micro-ops (``ALLOC_CREDITS``). The
+credit round trip is six cycles at best: reserved in N, shown on the port four cycles later,
+returned in that cycle, registered at the pin and usable in N one cycle after. Four micro-ops a
+cycle need 24 credits plus four for each cycle of allocation's own turnaround, so 32 allow two
+cycles of turnaround.
+
+Allocation returns one credit for every slot that it received, whether it keeps the micro-op or
+drops it, and it keeps that duty across its own warm reset. A warm reset that forgot the credits
+owed would leave the sequencer's counter short for good, and at 0 the sequencer stops.
+``core_rst_n`` is the cold reset of the whole core and resets allocation too, so the sequencer
+restarts its counter at 32 and ignores ``alloc_credit`` while the reset is active.
+
+Decoders and back end
+---------------------
+
+``dec_ready`` falls as soon as ``core_rst_n`` asserts, without waiting for a clock edge.
+``be_flush`` is also the warm reset of the core. Its pin drives the valid bits of the
+allocation output registers directly, so its input budget (55% of the period outside the block)
+leaves about 430 ps inside for that path, and the pin is placed at the east end of the south
+edge, near those registers.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` must be ``core_clk`` divided by two, with rising edges aligned, and the two trees
+balanced against each other at the level above, because the request handshake between the
+domains is timed as synchronous paths. ``axi_rst_n`` must be shared with the AXI4-Lite master,
+since the slave's ready outputs fall as soon as it asserts.
+
+Physical
+--------
+
+The block uses M1 to M7 for signals and leaves one M7 track in three free for the core's
+decode-to-rename wiring passing over it. M8 and M9 carry power. The block is fed at its M9 pins.
+The static drop limit of 2% per rail is the block's own share; the level above must budget its
+own drop on top of it, since the drops add.

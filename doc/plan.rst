@@ -1,0 +1,166 @@
+Microcode sequencer: design specification
+=========================================
+
+The sequencer ``useq`` sits between the instruction decoders and the allocation queue of one
+core of an x86-class out-of-order processor. Complex macro-ops arrive from the decoders, each is
+mapped to the entry of its microcode flow, the flow is read from an on-die store of eight SRAM
+banks (with two patch RAMs beside them), and up to four expanded micro-ops a cycle leave for
+allocation. The block is one flat level in ASAP7 with ten fakeram7 macros. It is signed off at
+900 MHz and then raised to 937.5 MHz by a timing ECO on the routed database.
+
+What is seen at the ports and registers, with formats and cycle-exact behaviour, is in the
+interface specification (``doc/interface.rst``). This document gives the structure behind it:
+units, pipeline, memories, clocks, floorplan and the budgets that the constraints and the flow
+follow.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Holds
+   * - Decode queue
+     - ``useq_decq``
+     - input register, eight entries of packet and entry address
+   * - Entry point
+     - ``useq_entry``
+     - entry PLA (12-bit key, 256 product terms), 32 override registers
+   * - Next address
+     - ``useq_nxt``
+     - fetch address, four-entry return stack, four 16-bit loop counters, ``PATCH_SLOTS``
+       match registers, credit reservation and flow control
+   * - Store
+     - ``useq_store``
+     - bank address and enable logic, ten macro wrappers, bank multiplexers, the even and odd
+       line registers, parity check
+   * - Steering
+     - ``useq_steer``
+     - eight-to-four selector, field substitution, output registers
+   * - Registers
+     - ``useq_csr``
+     - AXI4-Lite slave on ``axi_clk``, request handshake, control and status, error log,
+       256-bit staging line
+   * - Wrappers
+     - ``useq_clock_gate``, ``useq_reset_sync``, ``useq_sync2``, ``useq_sram_256x256``,
+       ``useq_sram_64x256``
+     - kit clock gate, reset synchronizer, two-stage synchronizer, SRAM macros
+
+Pipeline
+--------
+
+With a macro-op accepted in cycle *a* into an idle sequencer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Cycle
+     - Stage
+     - Work
+   * - *a*
+     - I
+     - handshake, packet into the input register
+   * - *a* + 1
+     - E
+     - PLA and override lookup, entry written into the queue
+   * - *a* + 2
+     - N
+     - next-address select and patch match, fetch address register
+   * - *a* + 3
+     - D
+     - bank addresses and enables travel to the ten macros
+   * - *a* + 4
+     - R
+     - SRAM access, bank multiplexers into the even and odd line registers
+   * - *a* + 5
+     - S
+     - select four of eight micro-ops, substitute fields, output registers
+   * - *a* + 6
+     -
+     - first micro-op on the allocation port (limit: six cycles)
+
+The redirect loop is R, N, D. A line read in cycle *r* is decoded in N in cycle *r* + 1, the
+target is registered at the end of that cycle, travels in D in *r* + 2 and is read in *r* + 3.
+A taken micro-branch, loop-back or flow end therefore costs three cycles from its line to its
+target, the limit, and the two sequential fetches behind it are discarded with their credits
+returned.
+
+N is kept short by computing ahead of it everything that does not depend on the line just
+read: the sequential address, the return and entry candidates, each candidate's compare with
+every match register (its line, and the next line for windows that span two), the registered
+condition flags and, for each loop counter, a registered flag for "reaches zero on this
+decrement". N then decodes the sequencing word and makes a one-hot choice among precomputed
+addresses and match results. Only the word's own target is compared with the match registers
+in N itself, in parallel with the decode.
+
+Memories
+--------
+
+A line holds four 54-bit micro-op templates, a 32-bit sequencing word and eight parity bits,
+exactly 256 bits, so a store line is one row of a ``fakeram7_256x256``. Line *L* of the store is
+in bank ``L[2:0]`` at row ``L[10:3]``. Patch line *P* is in patch macro ``P[0]`` at row
+``P[6:1]``. Each fetch reads lines *L* and *L* + 1, which always lie in two different macros of
+one space, so one read port a macro serves a window of four micro-ops at any alignment.
+
+fakeram7 has no write mask, so loading assembles a full line in the staging line first. The
+kit ships only a typical timing view of fakeram7, with 50 ps of hold on every input that also
+applies at the fast corner. Timing figures that rest on it are estimates, and the constraints
+derate the macros by 10%.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 900 MHz (1,111.1 ps). ``axi_clk`` is half of it, synchronous and
+edge-aligned, so the AXI request handshake is timed as ordinary synchronous paths. Scan shift
+runs both clocks at 100 MHz.
+
+Each reset has a two-flop synchronizer of its own clock, asserting asynchronously and
+releasing synchronously, and the logic behind it resets synchronously, so that every other
+flop can be a scan flop. Each domain sees the other's reset through a plain two-stage
+synchronizer. The SRAM clock pins hang on the register tree about 50 ps earlier than the
+registers that drive their inputs, so that the macros' 50 ps of input hold is met without hold
+buffers. Port registers are balanced within 30 ps of the mean arrival.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Base
+     - ECO
+   * - Core period, AXI period
+     - 1,111.1 ps, 2,222.2 ps
+     - 1,066.7 ps, 2,133.3 ps
+   * - Decode port budget (40%)
+     - 444.4 ps
+     - 426.7 ps
+   * - Allocation port budget (45%)
+     - 500.0 ps
+     - 480.0 ps
+   * - Back-end flags budget (55%)
+     - 611.1 ps
+     - 586.7 ps
+   * - AXI4-Lite budget (50% of its period)
+     - 1,111.1 ps
+     - 1,066.7 ps
+   * - Setup and hold uncertainty
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - SLVT share of cells
+     - about 30% at most
+     - 35% at most
+
+The redirect loop has the period less the flop's clock-to-output and setup, 30 ps of
+uncertainty and the 5% derate, about 950 ps at base and 905 ps after the ECO. The SRAM read
+path takes about 240 ps of the R cycle (218 ps typical access, derated by 10%).
+
+Since the ECO may touch at most 3% of instances, it can move the SLVT share by no more than
+three points. The base is therefore repaired against 1,066.7 ps where that costs little, while
+its constraints and sign-off stay at 900 MHz.
