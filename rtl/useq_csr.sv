@@ -8,7 +8,6 @@ module useq_csr #(
   input  logic         core_reset,
   input  logic         core_reset_in_axi,
   input  logic         axi_reset_in_core,
-  input  logic         axi_rst_n,
   input  logic         scan_en,
 
   // AXI4-Lite slave
@@ -32,7 +31,6 @@ module useq_csr #(
 
   // control
   output logic         run,
-  output logic         lock,
   input  logic         idle,
 
   // configuration bus
@@ -71,7 +69,6 @@ module useq_csr #(
     .axi_clk           (axi_clk),
     .axi_reset         (axi_reset),
     .core_reset_in_axi (core_reset_in_axi),
-    .axi_rst_n         (axi_rst_n),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -115,7 +112,6 @@ module useq_csr #(
     .response_error     (response_error),
     .response_data      (response_data),
     .run                (run),
-    .lock               (lock),
     .idle               (idle),
     .cfg_write          (cfg_write),
     .cfg_address        (cfg_address),

@@ -8,7 +8,6 @@ module useq_csr_axi (
   input  logic        axi_clk,
   input  logic        axi_reset,
   input  logic        core_reset_in_axi,
-  input  logic        axi_rst_n,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -202,13 +201,13 @@ module useq_csr_axi (
     end
   end
 
-  // Ready and valid outputs fall as soon as the reset pin asserts, before the synchronized
-  // reset clears their registers.
-  assign s_axi_awready = awready_q & axi_rst_n;
-  assign s_axi_wready = wready_q & axi_rst_n;
-  assign s_axi_arready = arready_q & axi_rst_n;
-  assign s_axi_bvalid = bvalid_q & axi_rst_n;
-  assign s_axi_rvalid = rvalid_q & axi_rst_n;
+  // Ready and valid outputs come straight from registers. The master shares axi_rst_n, and the
+  // channel registers clear at the first edge after it asserts, so nothing is taken then.
+  assign s_axi_awready = awready_q;
+  assign s_axi_wready = wready_q;
+  assign s_axi_arready = arready_q;
+  assign s_axi_bvalid = bvalid_q;
+  assign s_axi_rvalid = rvalid_q;
 
   // SLVERR is the only error response
   assign s_axi_bresp = {bresp_error_q, 1'b0};

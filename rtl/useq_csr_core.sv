@@ -23,7 +23,6 @@ module useq_csr_core #(
 
   // control
   output logic         run,
-  output logic         lock,
   input  logic         idle,
 
   // configuration bus
@@ -254,7 +253,6 @@ module useq_csr_core #(
   assign response_data = read_data_q;
 
   assign run = run_q;
-  assign lock = lock_q;
 
   // Bits 1:0 of AXI addresses are ignored, so owners see word addresses.
   assign cfg_write = cfg_write_q;
