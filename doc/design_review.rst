@@ -103,9 +103,9 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - Gating the AXI readies with ``core_rst_n`` lets master and slave disagree about a
        transfer when the core reset asserts late in an ``axi_clk`` cycle
      - serious
-     - AXI readies come from registers, gated only by ``axi_rst_n``, which the master shares.
-       The AXI domain learns of the core reset through a synchronizer, and a transfer that it
-       accepted meanwhile completes with SLVERR
+     - AXI readies come from registers only. The AXI domain learns of the core reset through a
+       synchronizer and then lowers them, and a transfer that it accepted meanwhile completes
+       with SLVERR. ``axi_rst_n`` is shared with the master, so its own assertion needs no gate
      - ``core_reset``
    * - S4
      - A reset that asserts asynchronously reaches flops of the other, running domain, which

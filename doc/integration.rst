@@ -33,8 +33,10 @@ Clocks and resets
 
 ``axi_clk`` must be ``core_clk`` divided by two, with rising edges aligned, and the two trees
 balanced against each other at the level above, because the request handshake between the
-domains is timed as synchronous paths. ``axi_rst_n`` must be shared with the AXI4-Lite master,
-since the slave's ready outputs fall as soon as it asserts.
+domains is timed as synchronous paths. ``axi_rst_n`` must be shared with the AXI4-Lite master.
+The slave's ready and valid outputs are registers that fall at the first ``axi_clk`` edge after
+the reset asserts, and the AXI protocol leaves a transfer in that cycle to the reset of both
+ends.
 
 Physical
 --------

@@ -76,7 +76,7 @@ register, with the exceptions given under each interface.
      - axi
      - AXI4-Lite slave: ``awaddr[16:0]``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bresp[1:0]``,
        ``araddr[16:0]``, ``rdata[31:0]``, ``rresp[1:0]`` with their ``valid`` and ``ready``.
-       The ready outputs are registered and gated by ``axi_rst_n``
+       Every output comes from a register
    * - ``scan_en``, ``scan_mode``
      - in
      - 
@@ -569,8 +569,9 @@ which synchronizes assertion and release alike.
    no macro-op is accepted until software sets it.
 
 ``axi_rst_n`` (AXI domain alone)
-   The ready and valid outputs fall as soon as it asserts, and the channel registers are
-   cleared. A request that the core domain has not yet taken is cancelled and changes nothing.
+   The ready and valid outputs, which are registers, fall at the first ``axi_clk`` edge after
+   it asserts, and the channel registers are cleared at that edge, so no transfer is taken
+   then. The master shares this reset. A request that the core domain has not yet taken is cancelled and changes nothing.
    A request already taken completes in the core, and its response is dropped. The sequencer
    keeps running. The ready outputs rise again once both domains are out of reset.
 

@@ -1,0 +1,80 @@
+# useq, functional mode (ps, fF)
+
+if {![info exists ::core_period]} {
+    set ::core_period 1111.1
+}
+set core_period $::core_period
+set axi_period [expr {2 * $core_period}]
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+# The AXI clock is half the core clock and edge-aligned with it, so both waveforms start at 0.
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan controls
+# Functional mode holds scan shift and the synchronizer bypass off. The layout flow sets
+# scan_controls_free so that its repairs also see the shift and bypass paths.
+if {![info exists ::scan_controls_free]} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# fakeram7 has a typical view only, so its arcs get 10% both ways at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set axi_ref [at_mean_arrival axi_clk]
+
+proc port_budget {reference delay inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -min 0 $inputs
+        set_input_delay {*}$reference -max $delay $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -min 0 $outputs
+        set_output_delay {*}$reference -max $delay $outputs
+    }
+}
+
+# Decode, west edge
+port_budget $core_ref [expr {0.40 * $core_period}] \
+    [get_ports {dec_valid dec_packet[*]}] [get_ports dec_ready]
+
+# Allocation, east edge
+port_budget $core_ref [expr {0.45 * $core_period}] \
+    [get_ports {alloc_credit[*]}] [get_ports {alloc_valid[*] alloc_uop[*]}]
+
+# Back end, south edge
+port_budget $core_ref [expr {0.55 * $core_period}] \
+    [get_ports {be_flush be_cond[*]}] {}
+
+# AXI4-Lite, south edge
+port_budget $axi_ref [expr {0.50 * $axi_period}] \
+    [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+                s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}] \
+    [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+
+# Scan, north edge
+port_budget $core_ref [expr {0.50 * $core_period}] \
+    [get_ports {scan_en scan_mode scan_in[*]}] [get_ports {scan_out[*]}]
+
+# Resets
+# Both resets assert asynchronously. Every path from their pins is bounded instead of budgeted,
+# including the gating of dec_ready and the AXI ready outputs after their registers.
+set_max_delay 1111.1 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Release is synchronized inside, so the reset pins carry no hold requirement.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

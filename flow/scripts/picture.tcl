@@ -1,0 +1,23 @@
+# Picture of a placed DEF
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(DEF_FILE)
+
+# Display controls need the GUI, so the grid and the M7 reservation leave this copy to show the cells.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+save_image -resolution 0.25 $::env(IMAGE_FILE)
