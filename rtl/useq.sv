@@ -1,6 +1,6 @@
 // Microcode sequencer
 module useq #(
-  parameter int PATCH_SLOTS = 32
+  parameter int PATCH_SLOTS = 48
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -180,7 +180,9 @@ module useq_csr_axi (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_answer) begin
+    if (axi_reset) begin
+      bresp_error_q <= 1'b0;
+    end else if (write_answer) begin
       bresp_error_q <= ~write_done | response_error;
     end
   end
@@ -195,8 +197,15 @@ module useq_csr_axi (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read_answer) begin
+    if (axi_reset) begin
+      rresp_error_q <= 1'b0;
+    end else if (read_answer) begin
       rresp_error_q <= ~read_done | response_error;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_answer) begin
       rdata_q <= {32{read_done}} & response_data;
     end
   end
