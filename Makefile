@@ -3,9 +3,29 @@
 .DEFAULT_GOAL := help
 
 include flow/Makefile.inc
-include tools/equiv.mk
-include mk/ci.mk
 
-.PHONY: help
+SIGNOFF_CONFIG = signoff/useq.toml
+SIGNOFF_THREADS ?= 8
+
+.PHONY: help signoff picture
 help:
-	@echo "targets: synth floorplan place flow-check floorplan-check equiv ci"
+	@echo "targets: synth floorplan place detail-place cts global-route route final gds views"
+	@echo "         flow-check floorplan-check project-checks picture signoff"
+
+# Layout picture for the README, at 0.7 um a pixel to stay small
+picture: doc/useq_layout.png
+
+doc/useq_layout.png: $(FLOW_OUT)/6_final.def $(USEQ_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.7 \
+	    $(DRAW_EXE) -no_init -exit $(USEQ_ROOT)/flow/scripts/picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1
+
+# Sign-off: the whole flow to GDS and the views, the sign-off command, then the project's own checks.
+# Both halves run, and the target fails if either failed.
+signoff:
+	$(MAKE) gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
+include tb/Makefile.inc

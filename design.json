@@ -20,24 +20,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "axi_clk", "period_ns": 2.2222, "target_ns": 2.2222}
+    {
+      "port": "core_clk",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.2222,
+      "target_ns": 2.2222
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "useq_tb",
-    "files": ["model/useq_model_pkg.sv", "tb/useq_tb_pkg.sv", "tb/useq_tb.sv"],
+    "files": [
+      "tb/models/asap7_cells.sv",
+      "model/useq_model_pkg.sv",
+      "tb/useq_tb_pkg.sv",
+      "tb/useq_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=branches",
+      "+test=windows",
+      "+test=patches",
+      "+test=flush",
+      "+test=credits",
+      "+test=parity",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/useq_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/useq_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/useq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -135,7 +135,11 @@ Line
 A line has 256 bits: four 54-bit micro-op templates (template *k* in bits ``54k+53:54k``), the
 32-bit sequencing word in bits 247:216 and eight parity bits in 255:248. Parity bit *i*
 (bit 248 + *i*) is the XOR of line bits ``31i+30:31i``, so that each group of 31 bits and its
-parity bit have even parity. A line in which any group fails is a parity error.
+parity bit have even parity. A line in which any group fails is a parity error. Its sequencing
+word still acts. Every slot delivered from an erroneous line has its ``error`` bit set. Each
+window that delivers a micro-op from an erroneous line adds one to ``PERR_COUNT`` for that line
+(two when both of its lines are erroneous and deliver), and ``PERR_ADDR`` takes that line, the
+second one when both are. Lines that are read but supply no delivered micro-op are not logged.
 
 Micro-op template
 ~~~~~~~~~~~~~~~~~
@@ -389,8 +393,10 @@ Timing
    * - Straight-line flow, credits returned one cycle after receipt
      - four micro-ops a cycle
 
-A control word whose next address equals its window's sequential continuation (a ``BR`` not
-taken on a window that started at offset 0, for example) costs no redirect. The sequencer may
+A control word other than ``END`` and the reserved codes whose next address, before the patch
+check, equals *X* + 4 costs no redirect. A ``BR`` not taken on a window that started at offset 0
+is an example. A flow end always costs a redirect, even when the next entry address happens to
+equal *X* + 4. The sequencer may
 leave a cycle without a window only for a redirect, a flow end with an empty queue, credits, a
 flush, or ``RUN`` at 0.
 
@@ -564,7 +570,8 @@ which synchronizes assertion and release alike.
    sticky bits and the error log are cleared, and the credit counter returns to 32.
    ``alloc_credit`` is ignored. The stores keep their contents. The AXI domain learns of the
    reset within three ``axi_clk`` cycles and lowers its ready outputs. An AXI transfer accepted
-   before that, or waiting in the slave, completes with SLVERR and changes nothing. The ready
+   before that and not yet answered completes with SLVERR and changes nothing. A response
+   already shown on B or R is held until it is taken, as AXI requires. The ready
    outputs rise again once both domains are out of reset. Because ``RUN`` is 0 after the reset,
    no macro-op is accepted until software sets it.
 

@@ -125,6 +125,41 @@ synchronizer. The SRAM clock pins hang on the register tree about 50 ps earlier 
 registers that drive their inputs, so that the macros' 50 ps of input hold is met without hold
 buffers. Port registers are balanced within 30 ps of the mean arrival.
 
+Floorplan
+---------
+
+Data flows west to east. The decode port, the entry PLA, the overrides and the queue sit in the
+west region, and the AXI logic in the southwest corner. The eight banks stand in two rows, banks
+0 to 3 along the south edge (mirrored, MX) and 4 to 7 along the north edge (R0), so that the
+read-data pins of every bank, which fakeram7 has on its west edge, face a channel of 18 um on
+that side and the middle band between the rows. The middle band holds the next-address unit,
+the bank multiplexers and the line registers. The two patch RAMs close the rows at the east
+end, with steering and the output registers between them against the east edge.
+
+The outline is sized so that the standard cells, counted as scan flops, and the macros fill 48%
+of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis gives
+3,651 um\ :sup:`2` of cells and the macros 25,456 um\ :sup:`2`, so the core needs
+(3,651 + 25,456) / 0.48 = 60,640 um\ :sup:`2`, or 301.6 by 201.2 um. The macros take 88% of
+what is placed, so the outline follows them and changes little with the logic.
+
+Pins are placed by interface: decode on the west edge, allocation on the east edge, the
+back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west part, clocks and
+resets in the middle and ``be_flush`` at the east end, near the output registers that it
+clears), and scan on the north edge.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, onto their M4
+pins) and wide M8 and M9 straps, joined by via stacks through M7 with no M7 straps. One M7 track
+in three is taken from the router for the core's wiring over the block, and the grid's M7
+landing pads stay off those tracks. Signals use M2 to M7.
+
+Scan
+----
+
+Every flop but the four of the reset synchronizers becomes a scan flop after the floorplan.
+Eight chains are stitched by location after the first global placement, none of them mixing
+``core_clk`` and ``axi_clk``, and ``scan_en`` is buffered as a tree. ASAP7's scan flop has
+only an inverted output, so the chains invert from stage to stage.
+
 Budgets
 -------
 
