@@ -20,3 +20,7 @@ SYNTH_ENV = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) ASAP7_MACRO_LIB_DIR=$(ASAP7_LIB_DIR) 
 PNR_THREADS ?= 8
 PNR_HOOKS_DIR := $(TOOLS_DIR)/hooks
 PNR_SETTINGS_HOOK := $(PNR_HOOKS_DIR)/pnr_settings.tcl
+
+# Simulation
+FOUR_STATE_CMD = $(TOOLS_DIR)/four_state.sh
+SIM_RUN ?= $(SIM_EXE) sim --threads 1 --build-threads 4 --timescale 1ns/1ps --top
