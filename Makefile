@@ -3,6 +3,8 @@
 .DEFAULT_GOAL := help
 
 include flow/Makefile.inc
+include tools/equiv.mk
+include mk/ci.mk
 
 SIGNOFF_CONFIG = signoff/useq.toml
 SIGNOFF_THREADS ?= 8
@@ -10,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 .PHONY: help signoff picture
 help:
 	@echo "targets: synth floorplan place detail-place cts global-route route final gds views"
-	@echo "         flow-check floorplan-check project-checks picture signoff"
+	@echo "         flow-check floorplan-check project-checks picture signoff equiv ci tb tb-four-state"
 
 # Layout picture for the README, at 0.7 um a pixel to stay small
 picture: doc/useq_layout.png

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Short four-state run of the testbench on the RTL in poppy: the bench fails on any unknown
-# control output once reset is over.
+# Short four-state run of the testbench on the RTL in poppy, whose checks fail on any unknown
+# control output after reset
 # Usage: four_state.sh WORK_DIR [TEST [SEED]]
 set -euo pipefail
 
