@@ -48,6 +48,13 @@ export POST_CTS_TCL = $(USEQ_ROOT)/flow/scripts/sram_clock_attach.tcl
 export USEQ_FLOW_SDC = $(FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# The tree builder spends skew on setup unless it is bounded. 25 ps keeps the port registers
+# within the 30 ps that the port budgets allow around the mean arrival.
+export CTS_ARGS = -max_skew 25
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(USEQ_ROOT)/flow/scripts/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(USEQ_ROOT)/flow/scripts/final_timing.tcl
+export USEQ_FUNC_SDC = $(USEQ_ROOT)/constraints/useq_func.sdc
+export USEQ_SIGNOFF_PERIOD = 1111.1
+export USEQ_REPAIR_PERIOD = $(REPAIR_PERIOD_PS)

@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches widened to the deck's via spacing on V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: the M5 straps cross them and land on their M4 supply pins

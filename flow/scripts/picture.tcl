@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -20,4 +20,8 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

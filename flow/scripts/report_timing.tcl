@@ -1,5 +1,5 @@
 # Timing of one stage's database at the slow corner, against the sign-off and the ECO period
-# Environment: ODB, LIBS (slow Liberty files), SDC, PERIODS, REPORT
+# Environment: ODB, LIBS (slow Liberty files), SDC, PERIODS, REPORT, PROPAGATED after the tree
 
 foreach lib $::env(LIBS) {
     read_liberty $lib
@@ -10,6 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set report [open $::env(REPORT) w]
 foreach period $::env(PERIODS) {
     set ::core_period $period
+    if {[info exists ::env(PROPAGATED)]} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(SDC)
     if {[info exists ::env(PROPAGATED)]} {
         set_propagated_clock [all_clocks]

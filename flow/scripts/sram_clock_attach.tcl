@@ -1,4 +1,4 @@
-# SRAM clock pins on the register tree, about 50 ps ahead of the mean register arrival
+# SRAM clock pins on the register tree, about 50 ps ahead of the registers that drive their inputs
 
 # The constraints are read again with the tree built, so that port budgets follow it.
 set ::clock_tree_built 1
@@ -12,15 +12,15 @@ set detached [split [string trim [read $record]] "\n"]
 set detached [lmap line $detached { if {$line eq ""} continue; set line }]
 close $record
 
-# Latest rising arrival of a clock at a pin, at one corner
-proc rise_arrival {pin clock corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+# Rising arrival of a clock at a pin at the slow corner, midway between early and late
+proc rise_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         return ""
     }
-    return $late
+    expr {($early + $late) / 2}
 }
 
 # Whether a tree buffer hangs on the clock port through buffers alone, behind no clock gate
@@ -39,14 +39,14 @@ proc ungated {inst} {
     return 0
 }
 
-# Ungated tree buffer outputs of a clock, with their arrival at the slow corner
+# Ungated tree buffer outputs of a clock, with their arrival
 proc tree_taps {clock} {
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clkbuf* [$inst getName]] || ![ungated $inst]} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set arrival [rise_arrival [get_pins [$inst getName]/Y] $clock slow]
+        set arrival [rise_arrival [get_pins [$inst getName]/Y] $clock]
         if {$arrival eq ""} continue
         lassign [$inst getLocation] x y
         lappend taps [list $arrival $x $y [$output getNet]]
@@ -54,13 +54,117 @@ proc tree_taps {clock} {
     return $taps
 }
 
-# Each macro on the clock port takes the ungated tree net whose arrival lies closest to the target, counting
-# 0.1 ps for each um between the net's buffer and the clock pin. Clocked early, the macros meet
-# their 50 ps of input hold without hold buffers.
-set early_by 50.0
-set cost_per_um 0.1
-set target [expr {[mean_clock_arrival core_clk slow] - $early_by}]
-set taps [tree_taps core_clk]
+# Mean arrival of the registers whose data reach a macro's inputs
+proc driver_arrival {inst_name clock} {
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
+    set arrivals {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![string match */CLK [get_full_name $pin]]} continue
+        set arrival [rise_arrival $pin $clock]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# Each macro gets a branch of two buffers: one beside a tree net that it taps, so that the long way
+# to the macro loads no register of the tree, and one beside the clock pin. The tap is the ungated
+# tree net that brings the pin closest to its target, measured for the taps that the estimate
+# (arrival, 40 ps of buffers and 0.4 ps for each um) ranks first. Clocked early, the macros meet
+# their 50 ps of input hold without hold buffers. A head of another size then trims the arrival.
+set ::early_by 50.0
+set ::tries 24
+set ::head_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# The routed branches reach their macros 7 to 17 ps sooner than the placement estimate says, as
+# measured on the first two routed layouts, so the estimate aims 10 ps later.
+set ::routing_gain 10.0
+
+proc branch_target {inst_name} {
+    expr {[driver_arrival $inst_name core_clk] - $::early_by + $::routing_gain}
+}
+
+proc tune_macro {inst_name branch taps} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $branch head tail
+    set target [branch_target $inst_name]
+    lassign [$tail getLocation] x y
+    set head_input [$head findITerm A]
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap arrival tap_x tap_y net
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set estimate [expr {$arrival + 0.4 * $distance + 40.0}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $net $tap_x $tap_y]
+    }
+
+    # The target is measured again for each candidate, since the branch moves the registers a little.
+    set best ""
+    set best_error -1
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::tries - 1}]] {
+        lassign $candidate estimate net tap_x tap_y
+        if {[$head_input getNet] ne "NULL"} {
+            $head_input disconnect
+        }
+        $head_input connect $net
+        $head setLocation $tap_x $tap_y
+        estimate_parasitics -placement
+        set arrival [rise_arrival [get_pins $inst_name/clk] core_clk]
+        if {$arrival eq ""} continue
+        set target [branch_target $inst_name]
+        set error [expr {abs($arrival - $target)}]
+        if {$best_error < 0 || $error < $best_error} {
+            set best [list $net $tap_x $tap_y $arrival $target]
+            set best_error $error
+        }
+    }
+    lassign $best net tap_x tap_y arrival target
+    $head_input disconnect
+    $head_input connect $net
+    $head setLocation $tap_x $tap_y
+
+    set best_master [$head getMaster]
+    foreach name $::head_sizes {
+        $head swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set size_arrival [rise_arrival [get_pins $inst_name/clk] core_clk]
+        set size_target [branch_target $inst_name]
+        set error [expr {abs($size_arrival - $size_target)}]
+        if {$error < $best_error} {
+            set best_master [$head getMaster]
+            set best_error $error
+            set arrival $size_arrival
+            set target $size_target
+        }
+    }
+    $head swapMaster $best_master
+    puts [format "SRAM clock: %s on %s through %s, arrival %.1f ps for a target of %.1f ps" \
+        $inst_name [$net getName] [$best_master getName] $arrival $target]
+}
+
+proc fix_branches {branches fixed} {
+    foreach branch $branches {
+        foreach buffer [lrange $branch 1 2] {
+            if {$fixed} {
+                $buffer setPlacementStatus FIRM
+                set_dont_touch [get_cells [$buffer getName]]
+            } else {
+                unset_dont_touch [get_cells [$buffer getName]]
+                $buffer setPlacementStatus PLACED
+            }
+        }
+    }
+}
+
+set head_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set tail_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set branches {}
 foreach entry $detached {
     lassign $entry inst_name net_name
     set inst [$block findInst $inst_name]
@@ -70,27 +174,48 @@ foreach entry $detached {
         $clock_pin connect $old_net
         continue
     }
-    set pin_box [$clock_pin getBBox]
-    set x [$pin_box xMin]
-    set y [$pin_box yMin]
-    set best $old_net
-    set best_cost -1
-    set best_arrival ""
-    foreach tap $taps {
-        lassign $tap arrival tap_x tap_y net
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + $cost_per_um * $distance}]
-        if {$best_cost < 0 || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-            set best_arrival $arrival
-        }
+
+    # Tail buffer in the pin channel, 3 um west of the pin
+    set index [llength $branches]
+    set head [odb::dbInst_create $block $head_master "sram_clkhead_$index"]
+    set tail [odb::dbInst_create $block $tail_master "sram_clktail_$index"]
+    set link [odb::dbNet_create $block "sram_clklink_$index"]
+    set leaf [odb::dbNet_create $block "sram_clknet_$index"]
+    foreach net [list $link $leaf] {
+        $net setSigType CLOCK
     }
-    $clock_pin connect $best
-    puts "SRAM clock: $inst_name on [$best getName], arrival $best_arrival for a target of [format %.1f $target]"
+    [$head findITerm Y] connect $link
+    [$tail findITerm A] connect $link
+    [$tail findITerm Y] connect $leaf
+    $clock_pin connect $leaf
+    set pin_box [$clock_pin getBBox]
+    $tail setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
+    foreach buffer [list $head $tail] {
+        $buffer setPlacementStatus PLACED
+    }
+    set branch [list $inst_name $head $tail]
+    tune_macro $inst_name [lrange $branch 1 2] [tree_taps core_clk]
+    lappend branches $branch
 }
+detailed_placement
+fix_branches $branches 1
+estimate_parasitics -placement
 
 # Repair as the stage would have done without SKIP_CTS_REPAIR_TIMING
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Repair moves registers and resizes tree buffers, so the taps are chosen again.
+fix_branches $branches 0
+estimate_parasitics -placement
+foreach branch $branches {
+    tune_macro [lindex $branch 0] [lrange $branch 1 2] [tree_taps core_clk]
+}
+detailed_placement
+fix_branches $branches 1
+estimate_parasitics -placement
+foreach branch $branches {
+    set inst_name [lindex $branch 0]
+    puts [format "SRAM clock: %s arrives at %.1f ps, its input registers at %.1f ps" $inst_name \
+        [rise_arrival [get_pins $inst_name/clk] core_clk] [driver_arrival $inst_name core_clk]]
+}

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow on the full design (48 patch slots), at 8 threads. Slack is the
+flow's own: estimated wires up to the clock tree, extracted parasitics read for each corner on
+routed layouts, with the functional constraints at 1,111.1 ps and, after the slash, at the
+repair period of 1,066.7 ps. Hold is the worst at the fast corner. Overflow is the global
+router's count of gcell edges above its derated capacity (the M7 reservation included), all of
+which still had free tracks. DRC counts the router's markers and those of the kit's deck in the
+sign-off run, which samples windows of the die. Area is the standard cells without fill and
+taps. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - First clock tree
+     - clock tree
+     - +69.2 / +24.8
+     - 0
+     - +10.0 (estimated), 2,083 hold buffers
+     -
+     -
+     -
+     - ``2026-12-20-sram-clocks.rst``
+   * - First routed layout
+     - GDS, whole sign-off
+     - +95.5 / +51.1
+     - 0
+     - +4.2 (sign-off +3.8)
+     - 1,310
+     - router 0, deck 317 in 2 rules
+     - 4,277
+     - ``2026-12-20-first-signoff.rst``
+   * - Grid vias limited to six rows
+     - GDS
+     - +86.5 / +42.1
+     - 0
+     - +5.4
+     - 911
+     - router 0
+     - not kept
+     - ``2026-12-20-first-signoff.rst``
+   * - SRAM branches aimed 10 ps later
+     - GDS, whole sign-off
+     - +76.2 / +31.8
+     - 0
+     - +7.2
+     - 871
+     - router 0, deck 0
+     - 4,291
+     - ``2026-12-20-base-signoff.rst``
+
+The die is 62,855 um\ :sup:`2` and the core 60,665 um\ :sup:`2` in every run, at 49%
+utilization with macros and taps.
