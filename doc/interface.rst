@@ -85,7 +85,8 @@ register, with the exceptions given under each interface.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - 
-     - Eight scan chains, stitched in the layout. ``scan_out`` is 0 in the RTL
+     - Eight scan chains, stitched in the layout. Outside scan shift ``scan_out`` carries no
+       meaning: the RTL drives 0 and the netlist the chains' last flops
 
 Formats
 -------

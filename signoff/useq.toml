@@ -82,3 +82,9 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "functional mode holds scan_mode at 0, so the synchronous resets come from the synchronizers alone, and the remaining paths through the merged bypass multiplexers carry no reset in that mode"
+
+# Power on the workload's traffic, after the loading of the stores
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -409,8 +409,6 @@ module useq_tb;
     if (checking) begin
       if ($isunknown(dec_ready) || $isunknown(alloc_valid))
         fail($sformatf("unknown control output: dec_ready=%b alloc_valid=%b", dec_ready, alloc_valid));
-      if (scan_out !== 8'b0)
-        fail($sformatf("scan_out=%h, expected 0", scan_out));
     end
 
     if (!core_rst_n) begin
@@ -850,6 +848,40 @@ module useq_tb;
     end
     axi_random_delays = saved;
   endtask
+
+  // Loads the lines placed since the last load with only the words that differ from the
+  // staging line, and word 7. Word 7 writes the whole staging line, so the result is the
+  // same as with all eight words in order.
+  task automatic load_changes();
+    bit saved;
+    saved = axi_random_delays;
+    axi_random_delays = 0;
+    while (image.pending_store.size() > 0) begin
+      int line;
+      line = image.pending_store.pop_front();
+      write_changes(17'(32 * line), image.store[line]);
+    end
+    while (image.pending_patch.size() > 0) begin
+      int line;
+      line = image.pending_patch.pop_front();
+      write_changes(PATCH_BASE + 17'(32 * line), image.patch[line]);
+    end
+    axi_random_delays = saved;
+  endtask
+
+  task automatic write_changes(logic [16:0] base, line_t value);
+    for (int w = 0; w < 8; w++)
+      if (w == 7 || !model.staging_known[w] || model.staging[w] !== value[32 * w +: 32])
+        axi_write(base + 17'(4 * w), value[32 * w +: 32]);
+  endtask
+
+  // A line that differs from base in word 5, which holds most of template 3, and in its
+  // sequencing word, so that neighbours in a quick load cost two or three writes.
+  function automatic line_t line_like(line_t base, logic [31:0] word);
+    base[32 * 5 +: 32] = rnd.next();
+    base[247:216] = word;
+    return with_parity(base);
+  endfunction
 
   // decode traffic
 
@@ -1478,6 +1510,178 @@ module useq_tb;
     cycles(30);
     for (int i = 0; i < 8; i++)
       send(make_packet(keys[i]));
+    wait_idle();
+
+    check_entries_and_slots();
+  endtask
+
+  // Every PLA term is entered from its own END line. Then every override and every match
+  // slot is written twice with complementary values, read back and used. A chain of patch
+  // lines visits every slot, and overrides enter it on patched lines while the previous flow
+  // still runs.
+  task automatic check_entries_and_slots();
+    line_t base;
+    bit entry_line [STORE_LINES] = '{default: 0};
+    bit line_taken [STORE_LINES] = '{default: 0};
+    bit pair_taken [PATCH_LINES / 2] = '{default: 0};
+    bit key_taken [4096] = '{default: 0};
+    logic [11:0] sweep_keys [$];
+    logic [11:0] override_keys [OVERRIDES];
+    int slot_line [];
+    int slot_target [];
+    int slots;
+
+    set_run(0);
+    wait_idle();
+    slots = model.patch_slots;
+    base = make_line(image.template_any(), image.template_any(), image.template_any(), image.template_any(),
+                     image.fin());
+
+    // entry lines and keys, with two misses that enter at line 0
+    for (int t = 0; t < PLA_TERMS; t++) begin
+      int line;
+      line = pla_line(t);
+      if (!entry_line[line]) begin
+        entry_line[line] = 1;
+        image.replace(0, line, line_like(base, image.fin()));
+      end
+      sweep_keys.push_back(pla_own_key(t, rnd));
+      key_taken[sweep_keys[$]] = 1;
+    end
+    while (sweep_keys.size() < PLA_TERMS + 2) begin
+      logic [11:0] key;
+      key = 12'(rnd.next());
+      if (pla_term(key) < 0 && !key_taken[key]) begin
+        sweep_keys.push_back(key);
+        key_taken[key] = 1;
+      end
+    end
+
+    // slot lines whose complements are free as well, and targets in complementary pairs
+    slot_line = new[slots];
+    slot_target = new[slots];
+    foreach (slot_line[i]) begin
+      int line;
+      int pair;
+      do
+        line = rnd.below(STORE_LINES);
+      while (entry_line[line] || entry_line[STORE_LINES - 1 - line] || line_taken[line]);
+      line_taken[line] = 1;
+      line_taken[STORE_LINES - 1 - line] = 1;
+      slot_line[i] = line;
+      do
+        pair = rnd.below(PATCH_LINES / 2);
+      while (pair_taken[pair]);
+      pair_taken[pair] = 1;
+      slot_target[i] = rnd.chance(50) ? pair : PATCH_LINES - 1 - pair;
+    end
+    foreach (override_keys[k]) begin
+      do
+        override_keys[k] = 12'(rnd.next());
+      while (key_taken[override_keys[k]]);
+      key_taken[override_keys[k]] = 1;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      int lines [];
+      int targets [];
+      lines = new[slots];
+      targets = new[slots];
+      foreach (lines[i]) begin
+        lines[i] = round ? STORE_LINES - 1 - slot_line[i] : slot_line[i];
+        targets[i] = round ? PATCH_LINES - 1 - slot_target[i] : slot_target[i];
+      end
+
+      // hidden store lines, and the chain through the patch lines
+      for (int i = 0; i < slots; i++) begin
+        image.replace(0, lines[i], line_like(base, image.fin()));
+        image.replace(1, targets[i],
+                      line_like(base, i == slots - 1 ? image.fin() :
+                                                       image.jmp(store_address(lines[i + 1], rnd.below(4)))));
+      end
+      load_changes();
+
+      // The overrides go first, because a match target write shares address bits 7:3 with
+      // OVR_ADDR and must leave it alone.
+      for (int k = 0; k < OVERRIDES; k++) begin
+        uaddr_t entry;
+        if (k % 4 == 3)
+          entry = patch_address(targets[k], rnd.below(4)) | 14'(rnd.below(16) << 9);
+        else
+          entry = store_address(lines[k], rnd.below(4));
+        set_override(k, override_keys[k], entry, 1);
+      end
+      for (int i = 0; i < slots; i++)
+        axi_write(MATCH_BASE + 17'(8 * i), {1'b1, 20'(axi_rnd.next()), 11'(lines[i])});
+      for (int i = 0; i < slots; i++)
+        axi_write(MATCH_BASE + 17'(8 * i + 4), axi_rnd.next() & 32'hFFFF_FF80 | 32'(targets[i]));
+      for (int i = 0; i < slots; i++) begin
+        axi_read(MATCH_BASE + 17'(8 * i));
+        axi_read(MATCH_BASE + 17'(8 * i + 4));
+      end
+      for (int k = 0; k < OVERRIDES; k++) begin
+        axi_read(OVR_BASE + 17'(8 * k));
+        axi_read(OVR_BASE + 17'(8 * k + 4));
+      end
+
+      set_run(1);
+      cycles(30);
+      if (round == 0) begin
+        sweep_keys.shuffle();
+        foreach (sweep_keys[i])
+          send(make_packet(sweep_keys[i]));
+        foreach (sweep_keys[i])
+          send(make_packet(sweep_keys[i]), rnd.chance(50) ? 12 : 0);
+      end
+      foreach (override_keys[k])
+        send(make_packet(override_keys[k]));
+      wait_idle();
+      set_run(0);
+      wait_idle();
+    end
+
+    // Entries on a patched line whose next line is patched too. The window runs on into the
+    // next patch line, because patch space is never matched.
+    begin
+      int line;
+      int target;
+      logic [11:0] keys [$];
+      do
+        line = rnd.below(STORE_LINES - 1);
+      while (line_taken[line] || line_taken[line + 1] || entry_line[line] || entry_line[line + 1]);
+      target = rnd.below(PATCH_LINES - 2);
+      image.replace(0, line, line_like(base, image.fin()));
+      image.replace(0, line + 1, line_like(base, image.fin()));
+      image.replace(1, target, line_like(base, image.seq()));
+      image.replace(1, target + 1, line_like(base, image.fin()));
+      image.replace(1, target + 2, line_like(base, image.fin()));
+      load_changes();
+      set_match(0, line, target, 1);
+      set_match(1, line + 1, target + 2, 1);
+      for (int k = 0; k < 4; k++)
+        set_override(k, override_keys[k], store_address(line, k), 1);
+      set_override(4, override_keys[4], store_address(pla_line(0), 0), 1);
+      set_match(2, pla_line(PLA_TERMS - 1), target + 1, 1);
+      keys = '{override_keys[0], override_keys[1], override_keys[2], override_keys[3],
+               pla_own_key(PLA_TERMS - 1, rnd)};
+      set_run(1);
+      cycles(30);
+      for (int i = 0; i < 20; i++)
+        send(make_packet(keys[i % 5]), i < 15 ? 0 : 12);
+      wait_idle();
+
+      // the patched entry accepted in each cycle around the end of a short flow
+      for (int gap = 0; gap < 12; gap++) begin
+        int accepted;
+        accepted = accepted_count;
+        send(make_packet(override_keys[4]));
+        while (accepted_count == accepted)
+          @(core_tick);
+        cycles(gap);
+        send(make_packet(keys[gap % 5]));
+        wait_idle();
+      end
+    end
   endtask
 
   // flush
@@ -1673,14 +1877,104 @@ module useq_tb;
     axi_write(PERR_COUNT_ADDR, axi_rnd.next());
     check_status();
 
-    // a line that supplies two windows: the error bits are exact, the count is not checked
-    model.perr_ignore = 1;
+    // a line that supplies two windows is logged once for each
     send(make_packet(PLA_VALUE[2]));
     send(make_packet(PLA_VALUE[0]));
     wait_idle();
     check_status();
     axi_write(PERR_COUNT_ADDR, 0);
-    model.perr_ignore = 0;
+    check_status();
+
+    parity_probes();
+  endtask
+
+  // Probe lines have one address bit set or one clear, in both spaces. The sequencer runs
+  // out of credits just before each probe line is fetched: as the second line of a window
+  // that logs it, as the entry of a flow queued behind an END, and as a jump target. Every
+  // fetch of a probe line delivers and logs it, and the log is read in each stall.
+  task automatic parity_probes();
+    int filler;
+    int ending;
+    int jumps;
+    logic [11:0] filler_key;
+    logic [11:0] ending_key;
+
+    // seven lines of four micro-ops, which leave one fetch of credit
+    filler = image.allocate(7);
+    image.straight(store_address(filler, 0), 7);
+    filler_key = 12'h7F0;
+    ending = image.allocate(1);
+    image.put(0, ending, image.fin());
+    ending_key = 12'h7F1;
+    jumps = image.allocate(10);
+
+    for (int batch = 0; batch < 4; batch++) begin
+      bit clear;
+      bit spaces [$];
+      int lines [$];
+      clear = batch >= 2;
+      for (int space = 0; space < 2; space++)
+        for (int b = batch % 2; b < (space ? 7 : 11); b += 2) begin
+          spaces.push_back(space);
+          lines.push_back(clear ? (space ? PATCH_LINES : STORE_LINES) - 1 - (1 << b) : 1 << b);
+        end
+
+      set_run(0);
+      wait_idle();
+      foreach (lines[i]) begin
+        line_t value;
+        int size;
+        size = spaces[i] ? PATCH_LINES : STORE_LINES;
+        image.replace(spaces[i], (lines[i] + size - 1) % size,
+                      make_line(image.template_any(), image.template_any(), image.template_any(),
+                                image.template_any(), image.seq()));
+        value = make_line(image.template_any(), image.template_any(), image.template_any(),
+                          image.template_any(), image.fin());
+        value[rnd.below(216)] ^= 1'b1;
+        image.replace(spaces[i], lines[i], value);
+        image.replace(0, jumps + i,
+                      make_line(image.template_any(), image.template_any(), image.template_any(),
+                                image.template_any(), image.jmp(probe_address(spaces[i], lines[i], (i + 2) % 4))));
+      end
+      load_image();
+      set_override(31, filler_key, store_address(filler, 0), 1);
+      set_override(30, ending_key, store_address(ending, 0), 1);
+      foreach (lines[i]) begin
+        int size;
+        size = spaces[i] ? PATCH_LINES : STORE_LINES;
+        set_override(i, 12'h7C0 + 12'(i), probe_address(spaces[i], (lines[i] + size - 1) % size, 1 + i % 3),
+                     1);
+        set_override(10 + i, 12'h7D0 + 12'(i), probe_address(spaces[i], lines[i], (i + 1) % 4), 1);
+        set_override(20 + i, 12'h7E0 + 12'(i), store_address(jumps + i, 0), 1);
+      end
+      set_run(1);
+      cycles(30);
+
+      foreach (lines[i]) begin
+        probe_stall(lines[i], '{filler_key, 12'h7C0 + 12'(i)});
+        probe_stall(lines[i], '{filler_key, ending_key, 12'h7D0 + 12'(i)});
+        probe_stall(lines[i], '{filler_key, 12'h7E0 + 12'(i)});
+      end
+    end
+  endtask
+
+  function automatic uaddr_t probe_address(bit space, int line, int offset);
+    return space ? patch_address(line, offset) : store_address(line, offset);
+  endfunction
+
+  // Runs the flows with no credits returned, reads the log in the stall, and again once
+  // the credits are back and the last flow has ended.
+  task automatic probe_stall(int line, logic [11:0] keys [$]);
+    set_alloc(ALLOC_HOLD);
+    foreach (keys[i])
+      send(make_packet(keys[i]));
+    wait_stalled();
+    if (outstanding != ALLOC_CREDITS)
+      fail($sformatf("parity probe on line %h: stalled at %0d slots outstanding, expected %0d", line,
+                     outstanding, ALLOC_CREDITS));
+    check_status();
+    set_alloc(ALLOC_PROMPT);
+    wait_idle();
     check_status();
   endtask
 
@@ -1753,6 +2047,26 @@ module useq_tb;
     for (int w = 0; w < 8; w++)
       axi_read(PATCH_BASE + 17'(32 * 9 + 4 * w));
     axi_read(17'(32 * spare));
+
+    // Word 7 writes the staging line as it stands. A line written from word 5 on keeps
+    // words 0 to 4 of the line before it, whatever other registers were accessed between.
+    for (int w = 0; w < 8; w++)
+      axi_write(17'(32 * 302 + 4 * w), axi_rnd.next());
+    axi_read(CONFIG_ADDR);
+    axi_read(17'(32 * 302 + 16));
+    axi_write(MATCH_BASE + 17'h10, {1'b0, 20'(axi_rnd.next()), 11'(axi_rnd.next())});
+    axi_write(OVR_BASE + 17'h10, {1'b0, 19'(axi_rnd.next()), 12'(axi_rnd.next())});
+    axi_write(STATUS_ADDR, 32'h700);
+    axi_write(17'(32 * 303 + 16), axi_rnd.next(), 4'h7);
+    for (int w = 5; w < 8; w++)
+      axi_write(17'(32 * 303 + 4 * w), axi_rnd.next());
+    for (int w = 0; w < 8; w++)
+      axi_read(17'(32 * 303 + 4 * w));
+    axi_read(MATCH_BASE + 17'h10);
+    for (int w = 6; w < 8; w++)
+      axi_write(PATCH_BASE + 17'(32 * 13 + 4 * w), axi_rnd.next());
+    for (int w = 0; w < 8; w++)
+      axi_read(PATCH_BASE + 17'(32 * 13 + 4 * w));
 
     // LOCK: store writes refused, reads and patch writes go on, and writing 0 does nothing
     axi_write(CTRL_ADDR, 32'h2);
@@ -1980,11 +2294,61 @@ module useq_tb;
     axi_rst_n = 0;
     if (trace)
       $display("cycle %0d: axi_rst_n asserted", cycle);
-    repeat (rnd.range(2, 5))
+    // at least eight core cycles
+    repeat (rnd.range(4, 6))
       @(axi_sample);
     @(core_middle);
     axi_rst_n = 1;
     axi_release_cycle = cycle;
+  endtask
+
+  // An AXI reset in each core cycle after the slave takes a request, with the sequencer
+  // stopped so that store accesses are allowed. A request that the core has taken completes
+  // there, and its response must never show after the reset. A cut store write leaves its
+  // staging word unknown.
+  task automatic axi_reset_sweep();
+    axi_write(STATUS_ADDR, 32'h700);
+    for (int kind = 0; kind < 4; kind++)
+      for (int delay = 0; delay < 14; delay++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        bit aborted;
+        fork
+          case (kind)
+            0: axi_read_raw(17'(32 * 300 + 4 * (delay % 8)), data, response, aborted);
+            1: axi_write_raw(STATUS_ADDR, 32'h700, 4'hF, response, aborted);
+            2: axi_read_raw(PATCH_BASE + 17'(32 * 3 + 4 * (delay % 8)), data, response, aborted);
+            default:
+              axi_write_raw(17'(32 * 301 + 4 * (delay % 7)), axi_rnd.next(), 4'hF, response, aborted);
+          endcase
+          begin
+            bit address_seen;
+            bit data_seen;
+            address_seen = 0;
+            data_seen = kind % 2 == 0;
+            while (!(address_seen && data_seen)) begin
+              @(axi_sample);
+              address_seen |= kind % 2 ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
+              data_seen |= s_axi_wvalid && s_axi_wready;
+            end
+            repeat (delay)
+              @(core_middle);
+            @(core_middle);
+            axi_rst_n = 0;
+            repeat (4)
+              @(axi_sample);
+            @(core_middle);
+            axi_rst_n = 1;
+            axi_release_cycle = cycle;
+          end
+        join
+        if (!aborted && response != RESP_OKAY)
+          fail($sformatf("AXI transfer %0d cut by an AXI reset after %0d cycles: response %b", kind, delay,
+                         response));
+        if (kind == 3)
+          model.staging_known[delay % 7] = 0;
+        axi_read(STATUS_ADDR);
+      end
   endtask
 
   task automatic test_axi_reset();
@@ -2044,6 +2408,8 @@ module useq_tb;
         fail($sformatf("override after an AXI reset reads %h, expected %h or %h", data, expected, value));
     end
     axi_write(OVR_BASE + 17'(8 * 7), 32'h0);
+
+    axi_reset_sweep();
 
     // a line load cut by the reset, then loaded again and read back
     line = 400;

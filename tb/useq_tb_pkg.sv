@@ -228,4 +228,34 @@ package useq_tb_pkg;
     return PLA_ADDRESS[term][1:0];
   endfunction
 
+  // First term that a key matches, or -1 for a miss.
+  function automatic int pla_term(logic [11:0] key);
+    for (int t = 0; t < PLA_TERMS; t++)
+      if ((key & PLA_MASK[t]) == PLA_VALUE[t])
+        return t;
+    return -1;
+  endfunction
+
+  // A key that selects the term itself rather than an earlier one.
+  function automatic logic [11:0] pla_own_key(int term, useq_random random);
+    logic [11:0] key;
+    for (int tries = 0; tries < 64; tries++) begin
+      key = pla_key(term, int'(random.next()));
+      if (pla_term(key) == term)
+        return key;
+    end
+    for (int variant = 0; variant < 4096; variant++) begin
+      key = pla_key(term, variant);
+      if (pla_term(key) == term)
+        return key;
+    end
+    $fatal(1, "no key reaches PLA term %0d", term);
+    return 0;
+  endfunction
+
+  function automatic line_t with_parity(line_t line);
+    line[255:248] = line_parity(line);
+    return line;
+  endfunction
+
 endpackage
