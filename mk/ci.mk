@@ -1,7 +1,7 @@
 # Checks of every landing, from the sources to the placed design
 
-# Mutants join once the testbench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# Coverage and mutants run on every landing.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 8
 CI_DIR = $(USEQ_ROOT)/build/ci
 CI_TIMES = $(CI_DIR)/times.txt
