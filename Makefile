@@ -22,13 +22,15 @@ doc/useq_layout.png: $(FLOW_OUT)/6_final.def $(USEQ_ROOT)/flow/scripts/picture.t
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.7 \
 	    $(DRAW_EXE) -no_init -exit $(USEQ_ROOT)/flow/scripts/picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1
 
-# Sign-off: the whole flow to GDS and the views, the sign-off command, then the project's own checks.
-# Both halves run, and the target fails if either failed.
+# Sign-off: the base flow to GDS and its views, the ECO rounds on it, the sign-off command on
+# both, then the project's own checks. Every part runs, and the target fails if any failed.
 signoff:
 	$(MAKE) gds views
+	$(MAKE) eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) project-checks || status=1; \
+	signoff run signoff/useq_eco.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) project-checks eco-equiv eco-vt-check || status=1; \
 	exit $$status
 
 include tb/Makefile.inc

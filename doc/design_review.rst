@@ -78,7 +78,7 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - minor
      - ``core_rst_n`` is the cold reset only. A warm reset reaches the sequencer as
        ``be_flush``
-     - ``policy`` (store write after ``LOCK``, after a flush and after ``core_rst_n``)
+     - ``axi`` (store write after ``LOCK``, after a flush and after ``core_rst_n``)
    * - R10
      - The planned cell split had no line for clock tree, hold and repair buffers
      - minor

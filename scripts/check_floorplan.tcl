@@ -231,6 +231,55 @@ set pitch [lindex [$grid getGridPatternX 0] 2]
 check {abs([llength $reserved] - $tracks / 3.0) <= 1 && $steps eq [list [expr {3 * $pitch}]]} \
     "one M7 track in three reserved over the whole height ([llength $reserved] of $tracks)"
 
+# Power metal on reserved M7 tracks
+# A via stack's M7 landing pad must keep the wire spacing from every reserved track, so that the
+# core's wires passing over the block find the track whole.
+set keep_out [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set reserved_set [dict create]
+foreach x $reserved {
+    dict set reserved_set $x 1
+}
+set m7_origin [lindex [$grid getGridPatternX 0] 0]
+set power_shapes 0
+set blocking 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set spans {}
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set via_x [lindex [$sbox getViaXY] 0]
+                foreach via_box [$via getBoxes] {
+                    if {[$via_box getTechLayer] eq $m7} {
+                        lappend spans [list [expr {$via_x + [$via_box xMin]}] [expr {$via_x + [$via_box xMax]}]]
+                    }
+                }
+            } elseif {[$sbox getTechLayer] eq $m7} {
+                lappend spans [list [$sbox xMin] [$sbox xMax]]
+            }
+            foreach span $spans {
+                lassign $span x0 x1
+                incr power_shapes
+                set first [expr {int(ceil(double($x0 - $keep_out - $m7_origin) / $pitch))}]
+                set last [expr {int(floor(double($x1 + $keep_out - $m7_origin) / $pitch))}]
+                for {set track $first} {$track <= $last} {incr track} {
+                    set x [expr {$m7_origin + $track * $pitch}]
+                    if {[dict exists $reserved_set $x] && $x0 < $x + $keep_out && $x1 > $x - $keep_out} {
+                        incr blocking
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+check {$power_shapes > 0 && $blocking == 0} \
+    "no power shape on or beside a reserved M7 track ($blocking of $power_shapes M7 power shapes)"
+
 # Scan chains
 proc clock_port {inst} {
     set iterm [$inst findITerm CLK]
