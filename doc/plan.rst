@@ -199,3 +199,12 @@ path takes about 240 ps of the R cycle (218 ps typical access, derated by 10%).
 Since the ECO may touch at most 3% of instances, it can move the SLVT share by no more than
 three points. The base is therefore repaired against 1,066.7 ps where that costs little, while
 its constraints and sign-off stay at 900 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0473905, with ``PATCH_SLOTS`` at 48. At freeze the synthesized
+netlist has 23,052 cells, and the routed base has 30,553 placed cells (4,291 um\ :sup:`2`) on a
+die of 303.5 by 203.9 um with a core of 299.2 by 199.5 um, at 49.4% utilization with the
+macros and taps. Later RTL changes need a reason from a report, a review or a failing test, and
+after base sign-off they come only as ECO patches in ``eco/``.

@@ -58,6 +58,24 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0
      - 4,291
      - ``2026-12-20-base-signoff.rst``
+   * - Grid straps at 10.8 um, bench on the netlist
+     - GDS, whole sign-off: PASS
+     - +102.7 (sign-off)
+     - 0
+     - +6.1 func, +0.4 shift (sign-off)
+     - 1,239
+     - 0
+     - 4,286
+     - ``2026-12-20-final-base-signoff.rst``
+   * - Timing ECO round 1 at 1,066.7 ps
+     - ECO, whole sign-off
+     - see ``eco.rst``
+     - 0
+     - see ``eco.rst``
+     -
+     - 0
+     - 4,291
+     - ``eco.rst``
 
 The die is 62,855 um\ :sup:`2` and the core 60,665 um\ :sup:`2` in every run, at 49%
 utilization with macros and taps.
