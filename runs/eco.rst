@@ -29,11 +29,11 @@ budget, the round gets no SLVT cells at all. ``make eco-equiv`` proves each roun
 equal to the frozen netlist of the start, register by register and with the scan chains, and
 ``make eco-vt-check`` counts the SLVT share of the last round.
 
-Rounds on the routed base
--------------------------
+Rounds on the final base
+------------------------
 
-The base is the one of the whole base sign-off with the M8 and M9 straps at a pitch of
-21.6 um.
+Run: ``make eco`` on the routed base with the grid at 10.8 um (commit 1596529), then
+``signoff run signoff/useq_eco.toml --record -j 6``, 58 minutes alongside the base's own run.
 
 .. list-table::
    :header-rows: 1
@@ -45,76 +45,51 @@ The base is the one of the whole base sign-off with the M8 and M9 straps at a pi
      - Hold WNS, TNS at FF (ps)
      - Cells touched
      - SLVT share
-   * - 0 (sign-off of the base)
-     - +46.6, 0
-     - +259.9, 0
-     - +8.8, 0 (functional +30.2)
-     - +0.5, 0 (functional +4.3)
+   * - 0 (round's own extraction of the base)
+     - +31.8, 0
+     - +247.7, 0
+     - +28.5, 0
+     - +8.7, 0
      - 0
-     - 5.79%
+     - 11.90%
    * - 1 (round's own extraction)
      - +31.8, 0
-     - +235.6, 0
-     - +30.8, 0
-     - +7.2, 0
-     - 0 of 30,563
-     - 5.79%
+     - +247.7, 0
+     - +28.5, 0
+     - +8.7, 0
+     - 0 of 30,378
+     - 11.90%
    * - 1 (whole sign-off)
-     - +46.6, 0
-     - +259.9, 0
-     - +8.8, 0 (functional +30.2)
-     - +0.5, 0 (functional +4.3)
+     - +62.1, 0
+     - met (fast-corner setup is not the limit)
+     - +0.4, 0 (shift); functional +26.0
+     - +1.9, 0 (shift); functional +6.1
      - 0 (``eco_touched_pct`` 0.0)
-     - 5.79%
+     - 11.90%
 
-Round 0 is sign-off's own timing of the base at 1,066.7 ps (``--only slack,electrical``). The
-rounds' figures are those of the round's own extraction after detailed routing, with the scan
-controls left free as in the base flow, so that the shift paths are repaired too.
-
-Sign-off's hold figures are the worst of both modes, with the functional mode's in brackets.
-The round's own extraction reads setup 15 ps worse and fast-corner hold 3 ps better than
-sign-off. With sign-off's SPEF (``ECO_SPEF``) the round read the base's fast-corner hold exactly
-as sign-off did (+4.3 ps), so that is the choice when hold is tight.
-
-Why the base already meets the ECO period
------------------------------------------
-
-The base flow repairs at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include),
-while its committed constraints and sign-off stay at 1,111.1 ps. The routed base therefore meets
-1,066.7 ps before any ECO edit, and the round has nothing to repair and leaves every cell as it
-was. The worst setup path at the slow corner is the redirect loop into the fetch address:
+The rounds' figures are those of the round's own extraction after detailed routing, with the
+scan controls left free as in the base flow. The round's own extraction reads setup about
+30 ps worse than sign-off.
 
 .. code-block:: text
 
-   pass setup/func/SS: 0.046597 ns (at least 0), u_store.word_value[5]$_DFF_P_/QN to u_nxt.fetch_address_q[5]$_DFFE_PP_/D
-   pass hold/func/FF: 0.004337 ns (at least 0), u_decq.g_entry[3].address_q[0]$_DFF_P_/QN to u_decq.g_entry[1].address_q[0]$_DFF_P_/SI
-   pass hold/shift/FF: 0.000517 ns (at least 0), scan_in[7] to u_csr.u_axi.rdata_q[9]$_DFFE_PP_/SI
+   PASS  frozen       5 of 5 items passed, 321 s
+   PASS  slack        39 of 39 items passed, 1344 s
+   PASS  ir           2 of 2 items passed, 2539 s
+   PASS  mutants      2 of 2 items passed, 3341 s
+   PASS  drc          3 of 3 items passed, 3346 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Sign-off of round 1
--------------------
+``make eco-equiv`` proved the round's netlist equal to the frozen one (``EQUIVALENT (exit 0)``,
+register by register), and sign-off's own ``equiv`` and ``rtl`` checks passed. The base repairs
+at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include) while its committed
+constraints and sign-off stay at 1,111.1 ps, so the round has nothing to repair and leaves every
+cell as it was. Static drop is 0.71% and power 87.2 mW on the workload at 937.5 MHz.
 
-Run: ``make eco`` on that base, then ``signoff run signoff/useq_eco.toml --record -j 8``,
-35 minutes. The round's netlist was proved equal to the frozen one by ``make eco-equiv``
-(``EQUIVALENT (exit 0)``, mode strict, register by register), and sign-off's own ``equiv`` and
-``rtl`` passed too. Slack, electrical, clocks, frozen (no change of ports, pins, outline, logic
-or clock tree), routing, DRC, LVS and the goals passed, with 0 of 30,553 placed cells touched.
-
-.. code-block:: text
-
-   FAIL  sdc          22 of 23 items passed, 890 s
-           fail target/axi_clk: 2.1334 ns (at most 2.1333), the shortest period of any mode, against the design's target_ns
-   FAIL  gatesim      12 of 24 items passed, 1337 s
-           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [10002 ps] cycle 9, test workload: scan_out=5a, expected 0
-   ERROR power        0 of 1 items passed, 1023 s
-   ERROR ir           0 of 1 items passed, 1023 s
-   SIGNOFF FAIL useq_eco (not signed off): 25 passed; failed: gatesim, power, ir, sdc
-
-The SDC makes the AXI clock twice the core period, 2,133.4 ps at 1,066.7 ps, while the ECO's
-design file gave 2.1333 ns. The design file now gives 2.1334 ns for both the period and the
-target, and ``--only sdc`` then passed 23 of 23 items. The gate-level runs, and with them power and
-static drop, stop where the testbench requires ``scan_out`` to stay at 0, which holds for the
-RTL only. The base fails the same way, and the ECO changed no cell, so these stay open under
-the same cause in ``signoff/pending``.
+An earlier ECO sign-off, on the base with the grid at 21.6 um, failed on the design file's AXI
+target (2.1333 ns against the SDC's 2.1334 ns, since corrected) and, like the base then, on the
+bench's ``scan_out`` check in gate simulation, which also stopped power and drop.
 
 Test of the script at a shorter period
 --------------------------------------
@@ -167,8 +142,4 @@ Not covered
 
 The round times the functional constraints only. Shift mode puts ``scan_in[7]`` on the AXI
 clock, where the functional constraints put every scan input on the core clock, so the round
-does not see the 0.5 ps shift-mode hold path above. Sign-off judges it.
-
-The power grid has since moved to M8 and M9 straps every 10.8 um. The rounds and the sign-off
-above were not run on a base with that grid, so ``make eco`` and the ECO's sign-off have to run
-again once it is routed.
+does not see the shift-mode hold path of +0.4 ps above. Sign-off judges it.
