@@ -1,4 +1,4 @@
-// Stimulus helpers for the sequencer testbench: random source and microcode image builder
+// Stimulus for the sequencer testbench: random source and microcode image builder
 package useq_tb_pkg;
 
   import useq_pla_pkg::*;
