@@ -69,8 +69,12 @@ port_budget $axi_ref [expr {0.50 * $axi_period}] \
                 s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # Scan, north edge
+# Chain 7 holds the axi_clk flops, so its ports are timed against that clock, as in shift mode.
+# The layout flow repairs shift-path hold from these lines.
 port_budget $core_ref [expr {0.50 * $core_period}] \
-    [get_ports {scan_en scan_mode scan_in[*]}] [get_ports {scan_out[*]}]
+    [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] \
+    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]
 
 # Resets
 # Both resets assert asynchronously. Every path from their pins is bounded instead of budgeted,

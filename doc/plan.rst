@@ -200,6 +200,13 @@ Since the ECO may touch at most 3% of instances, it can move the SLVT share by n
 three points. The base is therefore repaired against 1,066.7 ps where that costs little, while
 its constraints and sign-off stay at 900 MHz.
 
+Hold is repaired with a margin of 15 ps at both corners. Sign-off reads the worst hold about
+5 ps below the flow's own figure, and flat timing of the core around the block can take another
+4 to 6 ps from a block's hold, so we keep about 10 ps at sign-off rather than a few. The flow
+times scan shift through the functional constraints with the scan controls left free, so the
+scan ports carry the same clocks there as in shift mode (chain 7 on ``axi_clk``), and hold on
+the shift paths is repaired with the rest.
+
 RTL freeze
 ----------
 

@@ -47,7 +47,9 @@ export PRE_CTS_TCL = $(USEQ_ROOT)/flow/scripts/sram_clock_detach.tcl
 export POST_CTS_TCL = $(USEQ_ROOT)/flow/scripts/sram_clock_attach.tcl
 export USEQ_FLOW_SDC = $(FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Sign-off reads hold about 4 ps below the flow's figure, and flat timing one level up takes
+# another 4 to 6 ps from a block's hold. 15 ps here leaves about 10 ps at sign-off.
+export HOLD_SLACK_MARGIN = 15
 # The tree builder spends skew on setup unless it is bounded. 25 ps keeps the port registers
 # within the 30 ps that the port budgets allow around the mean arrival.
 export CTS_ARGS = -max_skew 25
