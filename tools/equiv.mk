@@ -2,7 +2,7 @@
 
 EQUIV_SCRIPT := $(TOOLS_DIR)/equiv.sh
 EQUIV_THREADS ?= 8
-EQUIV_BUDGET_S ?= 900
+EQUIV_BUDGET_S ?= 480
 EQUIV_DIR = $(FLOW_OUT)/equiv
 
 # Function views only: the slow corner of every threshold voltage and the two SRAMs

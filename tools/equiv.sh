@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a placed netlist, scan outputs removed, with the RTL
+# Equivalence of a placed netlist, scan outputs removed, with the RTL, register by register
 # Usage: equiv.sh WORK_DIR NETLIST RTL_FILE...
 set -euo pipefail
 
@@ -43,8 +43,9 @@ if ! "${SYNTH_EXE:-gatesyn}" ref --top useq "${lib_args[@]}" --remove-port scan_
 fi
 
 # Job
-# A paired, register-by-register proof ends undecided (unmatched registers) on this netlist,
-# so registers are matched freely under mode replace.
+# The flops of ASAP7 have only QN, and their Liberty keeps the complement of D as the state, so
+# every flop of the netlist holds the complement of its RTL register. polarity: either allows
+# that, and it needs plain controls in the netlist.
 # Two clocks, so control_rule is off. Glitches and crossings are left to sign-off.
 cat > job.yaml <<JOB
 input_paths:
@@ -53,14 +54,16 @@ input_paths:
 verilog_design1_top: 'useq'
 verilog_design2_top: 'useq'
 liberty_files: [$lib_list]
-mode: replace
+registers: paired
+polarity: either
+controls: plain
 golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'axi_clk']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 threads: ${EQUIV_THREADS:-8}
-budget_wall_s: ${EQUIV_BUDGET_S:-900}
+budget_wall_s: ${EQUIV_BUDGET_S:-480}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
@@ -68,11 +71,22 @@ JOB
 # Proof
 # Only exit 0 is a proof. A real difference can also end as 2 (no answer).
 status=0
-timeout $(( ${EQUIV_BUDGET_S:-900} + 300 )) "${EQUIV_EXE:-eqcheck}" --config job.yaml > eqcheck.out 2>&1 || status=$?
+timeout $(( ${EQUIV_BUDGET_S:-480} + 120 )) "${EQUIV_EXE:-eqcheck}" --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h "Verdict:" eqcheck.out | sed 's/^.*\] //' | tail -1 || true
 if [ $status -ne 0 ]; then
     grep -h "diagnosis:" eqcheck.out | sed 's/^.*\] //' | head -5 || true
     echo "FAIL: equivalence, exit $status (see $work_dir/eqcheck.out)"
     exit 1
 fi
+
+# Pairs
+# The reference names a register bit by its cell (_8036_[3]), so eqcheck pairs the registers by
+# behaviour, not by name, and a netlist with two register names swapped still passes.
+python3 - <<'PY'
+import json
+
+registers = json.load(open("report.json"))["registers"]
+print(f"registers: {registers['paired']} paired, {registers['unpaired']} unpaired, "
+      f"{registers['turned_count']} holding the complement")
+PY
 echo "equivalence passed"
