@@ -67,6 +67,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,286
      - ``2026-12-20-final-base-signoff.rst``
+   * - Chain 7 on axi_clk, hold margin 15 ps
+     - GDS, sign-off without the bench's mutants, coverage and gate simulation
+     - +137.1 (sign-off)
+     - 0
+     - +9.3 func, +26.6 shift at SS (sign-off)
+     - 1,777
+     - 0
+     - 4,305
+     - ``2026-12-20-shift-hold.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
