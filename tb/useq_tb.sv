@@ -1529,6 +1529,7 @@ module useq_tb;
     logic [11:0] override_keys [OVERRIDES];
     int slot_line [];
     int slot_target [];
+    int entry_slots [$];
     int slots;
 
     set_run(0);
@@ -1582,9 +1583,19 @@ module useq_tb;
       key_taken[override_keys[k]] = 1;
     end
 
+    // Round 0 enters the lines of the slots below OVERRIDES, round 1 those of the slots that
+    // round 0 leaves out, so that every slot's compare sees an entry fetch.
+    for (int i = 0; i < slots; i++)
+      if (i >= OVERRIDES || i % 4 == 3)
+        entry_slots.push_back(i);
+    for (int k = 0; k < OVERRIDES; k++)
+      if (k % 4 != 3 && entry_slots.size() < OVERRIDES)
+        entry_slots.push_back(k);
+
     for (int round = 0; round < 2; round++) begin
       int lines [];
       int targets [];
+      int next_entry;
       lines = new[slots];
       targets = new[slots];
       foreach (lines[i]) begin
@@ -1603,12 +1614,15 @@ module useq_tb;
 
       // The overrides go first, because a match target write shares address bits 7:3 with
       // OVR_ADDR and must leave it alone.
+      next_entry = 0;
       for (int k = 0; k < OVERRIDES; k++) begin
         uaddr_t entry;
         if (k % 4 == 3)
           entry = patch_address(targets[k], rnd.below(4)) | 14'(rnd.below(16) << 9);
-        else
+        else if (round == 0)
           entry = store_address(lines[k], rnd.below(4));
+        else
+          entry = store_address(lines[entry_slots[next_entry++]], rnd.below(4));
         set_override(k, override_keys[k], entry, 1);
       end
       for (int i = 0; i < slots; i++)
