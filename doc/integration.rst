@@ -38,6 +38,23 @@ The slave's ready and valid outputs are registers that fall at the first ``axi_c
 the reset asserts, and the AXI protocol leaves a transfer in that cycle to the reset of both
 ends.
 
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk``
+flops and chain 7 the ``axi_clk`` flops, so the tester must budget ``scan_in[7]`` and
+``scan_out[7]`` against ``axi_clk`` and the rest against ``core_clk``, as the block's shift
+constraints do. The chains invert, because ASAP7's scan flop has only an inverted output.
+
+Timing views
+------------
+
+``make views`` writes the hand-off views: a Liberty timing model and a SPEF for each of the
+slow, typical and fast corners, each from a session of its own, the abstract LEF, the netlist
+and the SDC of each mode. The block leaves about 9 ps of hold at the fast corner and 26 ps in
+scan shift at the slow corner, so flat timing at the level above, which usually reads a few
+picoseconds less hold than the block alone, should still close without repair inside it.
+
 Physical
 --------
 

@@ -211,7 +211,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 0473905, with ``PATCH_SLOTS`` at 48. At freeze the synthesized
-netlist has 23,052 cells, and the signed-off base has 30,378 placed cells (4,286 um\ :sup:`2`)
-on a die of 305.9 by 205.5 um with a core of 301.6 by 201.2 um, at 49.4% utilization with the
+netlist has 23,052 cells, and the signed-off base has 30,535 placed cells (4,305 um\ :sup:`2`)
+on a die of 305.9 by 205.5 um with a core of 301.6 by 201.2 um, at 48.9% utilization with the
 macros and taps. Later RTL changes need a reason from a report, a review or a failing test, and
 after base sign-off they come only as ECO patches in ``eco/``.

@@ -3,7 +3,7 @@ Scan chain 7 on its own clock, and 15 ps of hold margin
 
 Run: ``make gds views`` and ``make eco`` at commit 230e62b, then ``signoff run
 signoff/useq.toml`` with every check except coverage, mutants and gate simulation (37
-minutes on 6 threads), and the project's checks.
+minutes on 6 threads), the project's checks, and a whole sign-off run at the end.
 
 The signed-off base passed shift-mode hold by 0.36 ps at SS, on ``scan_in[7]`` into an SI pin
 of the AXI read-data register. Chain 7 holds the ``axi_clk`` flops, and the shift constraints
@@ -67,5 +67,26 @@ Setup gained 34 ps without a change aimed at it. The placement differs because t
 constraints changed, and its timing-driven steps took another path; we read no cause into the
 gain. DRC, LVS, routing, grid, drop and the constraint checks all passed. The ECO round on this
 base again touched no instance (setup +60.2 ps at 1,066.7 ps in the round's own timing).
-Coverage, mutants and gate simulation were left out of this run and ran in the whole sign-off
-that followed.
+Coverage, mutants and gate simulation were left out of this run.
+
+Whole sign-off
+--------------
+
+After the bench change of commit bcff384, ``signoff run signoff/useq.toml -j 6 --record``
+ran every check on this base at commit 0ddfc6d (about 55 minutes, beside the ECO's run). The
+layout and timing figures are those above.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1973 s
+   PASS  mutants      2 of 2 items passed, 3139 s
+   PASS  coverage     3 of 3 items passed, 1494 s
+   PASS  ir           2 of 2 items passed, 1808 s
+   PASS  drc          3 of 3 items passed, 3208 s
+   SIGNOFF PASS useq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants caught are 28 of 30 (93.3%) and 18 of 20 in control logic (90%), coverage 100% of
+lines and 97.9% of branches. The project's checks (``make project-checks eco-equiv
+eco-vt-check``) passed: scan shift through all eight chains of the final netlist, the
+four-state run, Vt share, floorplan check (62 items), clock report (``core_clk`` skew 29.0 ps,
+port registers within 13.3 ps of the mean) and the drop estimate (0.85%).

@@ -32,8 +32,9 @@ equal to the frozen netlist of the start, register by register and with the scan
 Rounds on the final base
 ------------------------
 
-Run: ``make eco`` on the routed base with the grid at 10.8 um (commit 1596529), then
-``signoff run signoff/useq_eco.toml --record -j 6``, 58 minutes alongside the base's own run.
+Run: ``make eco`` on the routed base rebuilt with scan chain 7 on ``axi_clk`` and 15 ps of
+hold margin (flow inputs of commit 230e62b, bench of commit 0ddfc6d), then ``signoff run
+signoff/useq_eco.toml --record -j 6``, 54 minutes alongside the base's own run.
 
 .. list-table::
    :header-rows: 1
@@ -46,26 +47,26 @@ Run: ``make eco`` on the routed base with the grid at 10.8 um (commit 1596529), 
      - Cells touched
      - SLVT share
    * - 0 (round's own extraction of the base)
-     - +31.8, 0
-     - +247.7, 0
-     - +28.5, 0
-     - +8.7, 0
+     - +60.2, 0
+     - +248.4, 0
+     - +28.0, 0
+     - +9.9, 0
      - 0
-     - 11.90%
+     - 13.47%
    * - 1 (round's own extraction)
-     - +31.8, 0
-     - +247.7, 0
-     - +28.5, 0
-     - +8.7, 0
-     - 0 of 30,378
-     - 11.90%
+     - +60.2, 0
+     - +248.4, 0
+     - +28.0, 0
+     - +9.9, 0
+     - 0 of 30,535
+     - 13.47%
    * - 1 (whole sign-off)
-     - +62.1, 0
+     - +92.7, 0
      - met (fast-corner setup is not the limit)
-     - +0.4, 0 (shift); functional +26.0
-     - +1.9, 0 (shift); functional +6.1
+     - +26.6, 0 (functional and shift)
+     - +9.3, 0 (functional and shift)
      - 0 (``eco_touched_pct`` 0.0)
-     - 11.90%
+     - 13.47%
 
 The rounds' figures are those of the round's own extraction after detailed routing, with the
 scan controls left free as in the base flow. The round's own extraction reads setup about
@@ -73,11 +74,11 @@ scan controls left free as in the base flow. The round's own extraction reads se
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 321 s
-   PASS  slack        39 of 39 items passed, 1344 s
-   PASS  ir           2 of 2 items passed, 2539 s
-   PASS  mutants      2 of 2 items passed, 3341 s
-   PASS  drc          3 of 3 items passed, 3346 s
+   PASS  frozen       5 of 5 items passed, 232 s
+   PASS  slack        39 of 39 items passed, 1388 s
+   PASS  ir           2 of 2 items passed, 2148 s
+   PASS  mutants      2 of 2 items passed, 3170 s
+   PASS  drc          3 of 3 items passed, 3224 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -85,7 +86,11 @@ scan controls left free as in the base flow. The round's own extraction reads se
 register by register), and sign-off's own ``equiv`` and ``rtl`` checks passed. The base repairs
 at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include) while its committed
 constraints and sign-off stay at 1,111.1 ps, so the round has nothing to repair and leaves every
-cell as it was. Static drop is 0.71% and power 87.2 mW on the workload at 937.5 MHz.
+cell as it was. Static drop is 0.81% and power 87.2 mW on the workload at 937.5 MHz.
+
+The ECO before this one, on the base signed off at commit 1596529, was the same: no cell
+touched, setup +62.1 ps at 1,066.7 ps, and shift-mode hold +0.4 ps, which the rebuilt base
+has since raised.
 
 An earlier ECO sign-off, on the base with the grid at 21.6 um, failed on the design file's AXI
 target (2.1333 ns against the SDC's 2.1334 ns, since corrected) and, like the base then, on the
@@ -140,6 +145,7 @@ to -0.4 ps with 132 touched cells while the SLVT count fell from 1,768 to 1,761.
 Not covered
 -----------
 
-The round times the functional constraints only. Shift mode puts ``scan_in[7]`` on the AXI
-clock, where the functional constraints put every scan input on the core clock, so the round
-does not see the shift-mode hold path of +0.4 ps above. Sign-off judges it.
+The round times the functional constraints only, with the scan controls left free as in the
+base flow, so it sees the shift paths at the functional period but not the shift constraints
+themselves. Sign-off judges shift mode. Since the functional constraints now give every scan
+port the clock of its chain, as the shift constraints do, the two agree on ``scan_in[7]``.
