@@ -97,6 +97,7 @@ module useq_tb;
   useq_image image;
   bit checking;
   bit trace;
+  longint watchdog_limit;
   int axi_response_hold;
   bit axi_random_delays;
 
@@ -1900,6 +1901,7 @@ module useq_tb;
     check_status();
 
     parity_probes();
+    parity_saturation();
   endtask
 
   // Probe lines have one address bit set or one clear, in both spaces. The sequencer runs
@@ -1970,6 +1972,87 @@ module useq_tb;
         probe_stall(lines[i], '{filler_key, 12'h7E0 + 12'(i)});
       end
     end
+  endtask
+
+  // A loop of erroneous lines entered at offset 2 logs two lines in every window but the
+  // LOOP line's own, so each pass of its 36 lines adds 71 and 923 passes after the entry
+  // window leave the count at exactly 0xFFFE. Credits come back at full rate, so the loop
+  // runs one window a cycle apart from the redirect at the end of each pass.
+  task automatic parity_saturation();
+    localparam int BODY = 36;
+    localparam int PASSES = 923;
+    int loop;
+    int pair;
+    logic [11:0] loop_key;
+    logic [11:0] pair_key;
+    packet_t packet;
+
+    // Entry line with LDM, erroneous body ending in LOOP, then END. The flipped bit stays
+    // clear of the sequencing word, which must still act.
+    loop = image.allocate(BODY + 2);
+    image.put(0, loop, image.ldm(0));
+    for (int i = 1; i <= BODY; i++) begin
+      int group;
+      group = i % 8;
+      image.put(0, loop + i, i == BODY ? image.loop(0, store_address(loop + 1, 2)) : image.seq());
+      if (group == 7)
+        image.corrupt(0, loop + i, 248 + rnd.below(8));
+      else
+        image.corrupt(0, loop + i, 31 * group + rnd.below(group == 6 ? 30 : 31));
+    end
+    image.put(0, loop + BODY + 1, image.fin());
+    loop_key = 12'h7F2;
+
+    // Twenty-eight clean micro-ops, then a window over two erroneous lines that uses the
+    // last four credits, so that a stall with no credits returned falls right after it.
+    pair = image.allocate(9);
+    for (int i = 0; i < 6; i++)
+      image.put(0, pair + i, image.seq());
+    image.put(0, pair + 6, image.jmp(store_address(pair + 7, 2)));
+    image.put(0, pair + 7, image.seq());
+    image.corrupt(0, pair + 7, 31 * 3 + rnd.below(31));
+    image.put(0, pair + 8, image.fin());
+    image.corrupt(0, pair + 8, 31 * 6 + rnd.below(30));
+    pair_key = 12'h7F3;
+
+    set_run(0);
+    wait_idle();
+    load_image();
+    set_override(0, loop_key, store_address(loop, 2), 1);
+    set_override(1, pair_key, store_address(pair, 0), 1);
+    set_run(1);
+    cycles(30);
+
+    // start from an empty log
+    axi_write(PERR_COUNT_ADDR, axi_rnd.next());
+    axi_write(STATUS_ADDR, 32'h400);
+    check_status();
+
+    // climb to 0xFFFE
+    packet = make_packet(loop_key);
+    packet[83:68] = 16'(PASSES);
+    watchdog_limit += PASSES * (BODY + 2);
+    send(packet);
+    wait_idle(PASSES * (BODY + 2) + 1000);
+    if (model.perr_count !== 16'hFFFE)
+      $fatal(1, "testbench: saturation loop left the count at %h", model.perr_count);
+    check_status();
+
+    // two at 0xFFFE and again at 0xFFFF, read in the stall after the pair and once idle
+    probe_stall(pair + 8, '{pair_key});
+    probe_stall(pair + 8, '{pair_key});
+
+    // two more passes with the count held
+    packet = make_packet(loop_key);
+    packet[83:68] = 16'd2;
+    send(packet);
+    wait_idle();
+    check_status();
+
+    // cleared, then counting again from 0
+    axi_write(PERR_COUNT_ADDR, axi_rnd.next());
+    check_status();
+    probe_stall(pair + 8, '{pair_key});
   endtask
 
   function automatic uaddr_t probe_address(bit space, int line, int offset);
@@ -2688,12 +2771,11 @@ module useq_tb;
 
   // watchdog
   initial begin
-    longint limit;
-    if (!$value$plusargs("watchdog=%d", limit))
-      limit = 60000;
+    if (!$value$plusargs("watchdog=%d", watchdog_limit))
+      watchdog_limit = 60000;
     @(core_tick);
-    wait (cycle >= limit);
-    fail($sformatf("watchdog: still running after %0d cycles", limit));
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: still running after %0d cycles", watchdog_limit));
   end
 
 endmodule
