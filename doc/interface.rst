@@ -557,6 +557,11 @@ Requests that meet
      - The slot counts as delivered
    * - Read and write waiting together
      - Order free (see Ordering)
+   * - Write to ``PERR_COUNT`` while windows with parity errors are delivered
+     - The write clears the count, and the errors of windows shown in the core cycle in which
+       the write takes effect are counted after the clear. Software cannot pick that cycle, so
+       a testbench can only expect a count no greater than the errors delivered since the
+       write's request was taken
 
 Resets
 ------
