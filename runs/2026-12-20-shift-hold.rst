@@ -86,7 +86,10 @@ layout and timing figures are those above.
    SIGNOFF PASS useq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Mutants caught are 28 of 30 (93.3%) and 18 of 20 in control logic (90%), coverage 100% of
-lines and 97.9% of branches. The project's checks (``make project-checks eco-equiv
+lines and 97.9% of branches. Both whole runs, base and ECO, were repeated at commit 7a9e971
+after the parity run was extended to saturate ``PERR_COUNT``: SIGNOFF PASS again with the same
+layout, timing and mutant figures, and branch coverage at 98.6% (143 of 145, the two left
+being the synchronizers' scan-mode bypasses). The project's checks (``make project-checks eco-equiv
 eco-vt-check``) passed: scan shift through all eight chains of the final netlist, the
 four-state run, Vt share, floorplan check (62 items), clock report (``core_clk`` skew 29.0 ps,
 port registers within 13.3 ps of the mean) and the drop estimate (0.85%).

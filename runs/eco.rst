@@ -33,8 +33,9 @@ Rounds on the final base
 ------------------------
 
 Run: ``make eco`` on the routed base rebuilt with scan chain 7 on ``axi_clk`` and 15 ps of
-hold margin (flow inputs of commit 230e62b, bench of commit 0ddfc6d), then ``signoff run
-signoff/useq_eco.toml --record -j 6``, 54 minutes alongside the base's own run.
+hold margin (flow inputs of commit 230e62b), then ``signoff run signoff/useq_eco.toml
+--record -j 6`` at commit 0ddfc6d, 54 minutes alongside the base's own run, and again at
+commit 7a9e971 with the extended parity run, with the same verdict and figures.
 
 .. list-table::
    :header-rows: 1
