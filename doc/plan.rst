@@ -129,12 +129,18 @@ Floorplan
 ---------
 
 Data flows west to east. The decode port, the entry PLA, the overrides and the queue sit in the
-west region, and the AXI logic in the southwest corner. The eight banks stand in two rows, banks
-0 to 3 along the south edge (mirrored, MX) and 4 to 7 along the north edge (R0), so that the
+west region, and the AXI logic in the southwest corner. The eight banks stand in four columns of
+two, one bank on the south edge (mirrored, MX) and one on the north edge (R0), so that the
 read-data pins of every bank, which fakeram7 has on its west edge, face a channel of 18 um on
-that side and the middle band between the rows. The middle band holds the next-address unit,
-the bank multiplexers and the line registers. The two patch RAMs close the rows at the east
-end, with steering and the output registers between them against the east edge.
+that side and the middle band between the rows. A column holds the two banks whose read data
+meet in one gate of a line multiplexer, so that this first stage sits in the band at its column
+and only its output crosses the other columns. From west to east the columns hold banks 4 and 6,
+5 and 7, 1 and 3, and 0 and 2, and the last two pairs, whose gates also take a patch RAM's read
+data, stand next to the patch column. The macro script finds the pairs in the netlist. With
+banks 0 to 3 in a row along the south edge, each of those gates had inputs two columns apart,
+and 1,024 read-data wires crossed the band's busiest column. The middle band holds the
+next-address unit, the bank multiplexers and the line registers. The two patch RAMs close the
+rows at the east end, with steering and the output registers between them against the east edge.
 
 The outline is sized so that the standard cells, counted as scan flops, and the macros fill 48%
 of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis gives
@@ -148,9 +154,10 @@ resets in the middle and ``be_flush`` at the east end, near the output registers
 clears), and scan on the north edge.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, onto their M4
-pins) and wide M8 and M9 straps, joined by via stacks through M7 with no M7 straps. One M7 track
-in three is taken from the router for the core's wiring over the block, and the grid's M7
-landing pads stay off those tracks. Signals use M2 to M7.
+pins, and M6 only every 10.8 um, since over the macros it is the only horizontal signal layer)
+and wide M8 and M9 straps, joined by via stacks through M7 with no M7 straps. One M7 track in
+three is taken from the router for the core's wiring over the block, and the grid's M7 landing
+pads stay off those tracks. Signals use M2 to M7.
 
 Scan
 ----

@@ -1,4 +1,4 @@
-# Store banks in rows along the south and north edges, patch RAMs closing the rows at the east end
+# Store banks in columns of two along the south and north edges, patch RAMs closing the rows at the east end
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 
@@ -36,13 +36,62 @@ proc place_flush {inst x edge height} {
     $inst setPlacementStatus FIRM
 }
 
-# Banks 0 to 3 are mirrored (MX) on the south edge and banks 4 to 7 stand upright (R0) on the
-# north edge, so that the read-data pins of every bank face the middle band. All macro pins are
-# on the west side, where each column has its channel.
+# Banks whose read data meet in one gate of the line multiplexer share a column, one on each
+# edge, so that the gate sits in the middle band at that column and only its output crosses the
+# other columns. The pairs come from the netlist: two banks pair when their rd_out[0] pins drive
+# a common cell. Pairs that also meet a patch RAM's read data stand next to the patch column.
+proc read_sinks {inst} {
+    set net [[$inst findITerm {rd_out[0]}] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend sinks [[$iterm getInst] getName]
+        }
+    }
+    return $sinks
+}
+
+proc shares_sink {a b} {
+    foreach sink [read_sinks $a] {
+        if {$sink in [read_sinks $b]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set plain_pairs {}
+set patch_pairs {}
+set unpaired $banks
+while {[llength $unpaired]} {
+    set first [lindex $unpaired 0]
+    set partners [lmap inst [lrange $unpaired 1 end] { if {![shares_sink $first $inst]} continue; set inst }]
+    if {[llength $partners] != 1} {
+        error "macros: [$first getName] shares its read-data gate with [llength $partners] other banks, expected 1"
+    }
+    set second [lindex $partners 0]
+    set unpaired [lmap inst $unpaired { if {$inst eq $first || $inst eq $second} continue; set inst }]
+    set with_patch [llength [lmap patch $patches { if {![shares_sink $first $patch]} continue; set patch }]]
+    if {$with_patch} {
+        set patch_pairs [linsert $patch_pairs 0 [list $first $second]]
+    } else {
+        lappend plain_pairs [list $first $second]
+    }
+}
+set pairs [concat $plain_pairs $patch_pairs]
+
+# The lower-numbered bank of a pair is mirrored (MX) on the south edge and the other stands
+# upright (R0) on the north edge, so that the read-data pins of every bank face the middle band.
+# All macro pins are on the west side, where each column has its channel.
 for {set column 0} {$column < 4} {incr column} {
     set x [lindex $columns $column 1]
-    place_flush [lindex $banks $column] $x south $bank_height
-    place_flush [lindex $banks [expr {$column + 4}]] $x north $bank_height
+    lassign [lindex $pairs $column] south north
+    place_flush $south $x south $bank_height
+    place_flush $north $x north $bank_height
+    puts "macros: column $column holds [$south getName] (south) and [$north getName] (north)"
 }
 set x [lindex $columns 4 1]
 place_flush [lindex $patches 0] $x south $patch_height
@@ -58,11 +107,7 @@ foreach inst [concat $banks $patches] {
 }
 
 # Soft blockages keep the placer's logic out of the pin channels, while buffers may still go there.
-set pairs [list \
-    [list [lindex $banks 0] [lindex $banks 4]] [list [lindex $banks 1] [lindex $banks 5]] \
-    [list [lindex $banks 2] [lindex $banks 6]] [list [lindex $banks 3] [lindex $banks 7]] \
-    [list [lindex $patches 0] [lindex $patches 1]]]
-foreach column $columns pair $pairs {
+foreach column $columns pair [concat $pairs [list $patches]] {
     lassign $column channel_x0 channel_x1
     lassign $pair south north
     set x0 [expr {round($channel_x0 * $dbu)}]

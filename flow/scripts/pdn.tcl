@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {3 * $m7_pitch - $m5_width}] \
     -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Over the macros M6 is the only horizontal signal layer, since they block M1 to M4, so its
+# straps stand 10.8 um apart. At 5.4 um they took a seventh of its tracks.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
