@@ -13,8 +13,8 @@ set detached [lmap line $detached { if {$line eq ""} continue; set line }]
 close $record
 
 # Rising arrival of a clock at a pin at the slow corner, midway between early and late
-proc rise_arrival {pin clock {scene slow}} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+proc rise_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -55,7 +55,7 @@ proc tree_taps {clock} {
 }
 
 # Mean arrival of the registers whose data reach a macro's inputs
-proc driver_arrival {inst_name clock {scene slow}} {
+proc driver_arrival {inst_name clock} {
     set inputs {}
     foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] ne "clk"} {
@@ -65,7 +65,7 @@ proc driver_arrival {inst_name clock {scene slow}} {
     set arrivals {}
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
         if {![string match */CLK [get_full_name $pin]]} continue
-        set arrival [rise_arrival $pin $clock $scene]
+        set arrival [rise_arrival $pin $clock]
         if {$arrival ne ""} {
             lappend arrivals $arrival
         }
@@ -73,8 +73,8 @@ proc driver_arrival {inst_name clock {scene slow}} {
     expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
-# Each macro gets a branch of its own: a head beside a tree net that it taps, so that the long way
-# to the macro loads no register of the tree, repeaters, and a tail beside the clock pin. The tap is the ungated
+# Each macro gets a branch of two buffers: one beside a tree net that it taps, so that the long way
+# to the macro loads no register of the tree, and one beside the clock pin. The tap is the ungated
 # tree net that brings the pin closest to its target, measured for the taps that the estimate
 # (arrival, 40 ps of buffers and 0.4 ps for each um) ranks first. Clocked early, the macros meet
 # their 50 ps of input hold without hold buffers. A head of another size then trims the arrival.
@@ -90,36 +90,9 @@ proc branch_target {inst_name} {
     expr {[driver_arrival $inst_name core_clk] - $::early_by + $::routing_gain}
 }
 
-# Repeaters stand evenly along the path from the head to the tail, first along the band and then
-# down the pin channel.
-proc lay_repeaters {branch} {
-    set head [lindex $branch 0]
-    set tail [lindex $branch end]
-    set repeaters [lrange $branch 1 end-1]
-    lassign [$head getLocation] head_x head_y
-    lassign [$tail getLocation] tail_x tail_y
-    set run [expr {abs($tail_x - $head_x)}]
-    set length [expr {$run + abs($tail_y - $head_y)}]
-    set step_x [expr {$tail_x >= $head_x ? 1 : -1}]
-    set step_y [expr {$tail_y >= $head_y ? 1 : -1}]
-    set count [llength $repeaters]
-    for {set index 0} {$index < $count} {incr index} {
-        set along [expr {round(double($index + 1) * $length / ($count + 1))}]
-        if {$along <= $run} {
-            set x [expr {$head_x + $step_x * $along}]
-            set y $head_y
-        } else {
-            set x $tail_x
-            set y [expr {$head_y + $step_y * ($along - $run)}]
-        }
-        [lindex $repeaters $index] setLocation $x $y
-    }
-}
-
 proc tune_macro {inst_name branch taps} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set head [lindex $branch 0]
-    set tail [lindex $branch end]
+    lassign $branch head tail
     set target [branch_target $inst_name]
     lassign [$tail getLocation] x y
     set head_input [$head findITerm A]
@@ -141,7 +114,6 @@ proc tune_macro {inst_name branch taps} {
         }
         $head_input connect $net
         $head setLocation $tap_x $tap_y
-        lay_repeaters $branch
         estimate_parasitics -placement
         set arrival [rise_arrival [get_pins $inst_name/clk] core_clk]
         if {$arrival eq ""} continue
@@ -156,7 +128,6 @@ proc tune_macro {inst_name branch taps} {
     $head_input disconnect
     $head_input connect $net
     $head setLocation $tap_x $tap_y
-    lay_repeaters $branch
 
     set best_master [$head getMaster]
     foreach name $::head_sizes {
@@ -179,7 +150,7 @@ proc tune_macro {inst_name branch taps} {
 
 proc fix_branches {branches fixed} {
     foreach branch $branches {
-        foreach buffer [lrange $branch 1 end] {
+        foreach buffer [lrange $branch 1 2] {
             if {$fixed} {
                 $buffer setPlacementStatus FIRM
                 set_dont_touch [get_cells [$buffer getName]]
@@ -191,19 +162,8 @@ proc fix_branches {branches fixed} {
     }
 }
 
-# The clock pins lie 100 to 200 um from the tree's nets. A bare wire that long is slower than the
-# registers' tree by a share that does not shrink at the fast corner, where it left a macro
-# clocked after its input registers. Repeaters every 100 um or so keep the branch mostly cell
-# delay, which scales with the corner as the tree does.
 set head_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set tail_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set repeater_spacing 100.0
-set root [$block findInst clkbuf_0_core_clk]
-if {$root eq "NULL"} {
-    error "SRAM clock: no root buffer clkbuf_0_core_clk"
-}
-lassign [$root getLocation] root_x root_y
 set branches {}
 foreach entry $detached {
     lassign $entry inst_name net_name
@@ -215,35 +175,27 @@ foreach entry $detached {
         continue
     }
 
-    # Tail buffer in the pin channel, 3 um west of the pin, and repeaters by the distance from the root
+    # Tail buffer in the pin channel, 3 um west of the pin
     set index [llength $branches]
-    set pin_box [$clock_pin getBBox]
-    set tail_x [expr {[$pin_box xMin] - round(3.0 * $dbu)}]
-    set tail_y [$pin_box yMin]
-    set length [expr {double(abs($tail_x - $root_x) + abs($tail_y - $root_y)) / $dbu}]
-    set count [expr {max(0, int(ceil($length / $repeater_spacing)) - 1)}]
-    set chain [list [odb::dbInst_create $block $head_master "sram_clkhead_$index"]]
-    for {set repeater 0} {$repeater < $count} {incr repeater} {
-        lappend chain [odb::dbInst_create $block $repeater_master "sram_clkrepeater_${index}_$repeater"]
-    }
-    lappend chain [odb::dbInst_create $block $tail_master "sram_clktail_$index"]
-    for {set link 0} {$link < [llength $chain] - 1} {incr link} {
-        set net [odb::dbNet_create $block "sram_clklink_${index}_$link"]
-        $net setSigType CLOCK
-        [[lindex $chain $link] findITerm Y] connect $net
-        [[lindex $chain [expr {$link + 1}]] findITerm A] connect $net
-    }
+    set head [odb::dbInst_create $block $head_master "sram_clkhead_$index"]
+    set tail [odb::dbInst_create $block $tail_master "sram_clktail_$index"]
+    set link [odb::dbNet_create $block "sram_clklink_$index"]
     set leaf [odb::dbNet_create $block "sram_clknet_$index"]
-    $leaf setSigType CLOCK
-    [[lindex $chain end] findITerm Y] connect $leaf
+    foreach net [list $link $leaf] {
+        $net setSigType CLOCK
+    }
+    [$head findITerm Y] connect $link
+    [$tail findITerm A] connect $link
+    [$tail findITerm Y] connect $leaf
     $clock_pin connect $leaf
-    [lindex $chain end] setLocation $tail_x $tail_y
-    foreach buffer $chain {
+    set pin_box [$clock_pin getBBox]
+    $tail setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
+    foreach buffer [list $head $tail] {
         $buffer setPlacementStatus PLACED
     }
-    puts [format "SRAM clock: %s gets %d repeaters over about %.0f um" $inst_name $count $length]
-    tune_macro $inst_name $chain [tree_taps core_clk]
-    lappend branches [concat [list $inst_name] $chain]
+    set branch [list $inst_name $head $tail]
+    tune_macro $inst_name [lrange $branch 1 2] [tree_taps core_clk]
+    lappend branches $branch
 }
 detailed_placement
 fix_branches $branches 1
@@ -257,14 +209,13 @@ detailed_placement
 fix_branches $branches 0
 estimate_parasitics -placement
 foreach branch $branches {
-    tune_macro [lindex $branch 0] [lrange $branch 1 end] [tree_taps core_clk]
+    tune_macro [lindex $branch 0] [lrange $branch 1 2] [tree_taps core_clk]
 }
 detailed_placement
 fix_branches $branches 1
 estimate_parasitics -placement
 foreach branch $branches {
     set inst_name [lindex $branch 0]
-    puts [format "SRAM clock: %s arrives at %.1f ps, its input registers at %.1f ps (fast corner %.1f and %.1f ps)" \
-        $inst_name [rise_arrival [get_pins $inst_name/clk] core_clk] [driver_arrival $inst_name core_clk] \
-        [rise_arrival [get_pins $inst_name/clk] core_clk fast] [driver_arrival $inst_name core_clk fast]]
+    puts [format "SRAM clock: %s arrives at %.1f ps, its input registers at %.1f ps" $inst_name \
+        [rise_arrival [get_pins $inst_name/clk] core_clk] [driver_arrival $inst_name core_clk]]
 }
