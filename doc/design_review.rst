@@ -51,7 +51,8 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - serious
      - SRAM clock pins are placed about 50 ps ahead of the registers that drive them, with no
        multicycle on the write data
-     - first clock tree run (macro against register arrival, FF hold slack, hold buffers)
+     - first clock tree run (macro against register arrival, FF hold slack, hold buffers);
+       clock check and FF hold on the macro inputs in every whole sign-off run
    * - R6
      - The ECO may touch 3% of instances, too few to buy back 44 ps on every core path with
        the SLVT cap binding

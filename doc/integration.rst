@@ -51,7 +51,7 @@ Timing views
 
 ``make views`` writes the hand-off views: a Liberty timing model and a SPEF for each of the
 slow, typical and fast corners, each from a session of its own, the abstract LEF, the netlist
-and the SDC of each mode. The block leaves about 9 ps of hold at the fast corner and 26 ps in
+and the SDC of each mode. The block leaves about 11 ps of hold at the fast corner and 30 ps in
 scan shift at the slow corner, so flat timing at the level above, which usually reads a few
 picoseconds less hold than the block alone, should still close without repair inside it.
 

@@ -212,13 +212,15 @@ Hold is repaired with a margin of 15 ps at both corners. Sign-off reads the wors
 4 to 6 ps from a block's hold, so we keep about 10 ps at sign-off rather than a few. The flow
 times scan shift through the functional constraints with the scan controls left free, so the
 scan ports carry the same clocks there as in shift mode (chain 7 on ``axi_clk``), and hold on
-the shift paths is repaired with the rest.
+the shift paths is repaired with the rest. The SRAM inputs get 10 ps more, as 18 ps of hold
+uncertainty at the macro clock pins in the flow's constraints alone, because sign-off's
+extraction makes the long SRAM clock branches slower at the fast corner than the flow's does.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0473905, with ``PATCH_SLOTS`` at 48. At freeze the synthesized
-netlist has 23,052 cells, and the signed-off base has 30,535 placed cells (4,305 um\ :sup:`2`)
+netlist has 23,052 cells, and the signed-off base has 31,077 placed cells (4,351 um\ :sup:`2`)
 on a die of 305.9 by 205.5 um with a core of 301.6 by 201.2 um, at 48.9% utilization with the
 macros and taps. Later RTL changes need a reason from a report, a review or a failing test, and
 after base sign-off they come only as ECO patches in ``eco/``.

@@ -76,6 +76,33 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,305
      - ``2026-12-20-shift-hold.rst``
+   * - Banks paired by column, M6 straps at 10.8 um
+     - GDS, whole sign-off: PASS
+     - +117.2 (sign-off)
+     - 0
+     - +1.2 func (bank 4 write data), +36.0 shift at SS (sign-off)
+     - 865
+     - 0
+     - 4,321
+     - ``2026-12-21-bank-pairs.rst``
+   * - Repeaters in the SRAM clock branches (taken back)
+     - final report, sign-off slack check
+     - +129.7 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 831 tracks
+     - router 0
+     - not kept
+     - ``2026-12-21-bank-pairs.rst``
+   * - SRAM inputs with 10 ps more hold margin in the flow
+     - GDS, whole sign-off: PASS
+     - +109.2 (sign-off)
+     - 0
+     - +11.0 func, +30.6 shift at SS (sign-off)
+     - 1,066
+     - 0
+     - 4,351
+     - ``2026-12-21-bank-pairs.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
@@ -83,7 +110,7 @@ taps. Records of the runs that decided something are beside this file.
      - see ``eco.rst``
      -
      - 0
-     - 4,291
+     - 4,351
      - ``eco.rst``
 
 The die is 62,855 um\ :sup:`2` and the core 60,665 um\ :sup:`2` in every run, at 49%

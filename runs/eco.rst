@@ -32,10 +32,9 @@ equal to the frozen netlist of the start, register by register and with the scan
 Rounds on the final base
 ------------------------
 
-Run: ``make eco`` on the routed base rebuilt with scan chain 7 on ``axi_clk`` and 15 ps of
-hold margin (flow inputs of commit 230e62b), then ``signoff run signoff/useq_eco.toml
---record -j 6`` at commit 0ddfc6d, 54 minutes alongside the base's own run, and again at
-commit 7a9e971 with the extended parity run, with the same verdict and figures.
+Run: ``make eco`` on the routed base with the banks paired by column and 10 ps more hold margin
+on the SRAM inputs (flow inputs of commit 6857316), then ``signoff run signoff/useq_eco.toml
+--record -j 6``, about 55 minutes alongside the base's own run.
 
 .. list-table::
    :header-rows: 1
@@ -48,38 +47,39 @@ commit 7a9e971 with the extended parity run, with the same verdict and figures.
      - Cells touched
      - SLVT share
    * - 0 (round's own extraction of the base)
-     - +60.2, 0
-     - +248.4, 0
-     - +28.0, 0
-     - +9.9, 0
+     - +18.6, 0
+     - +235.3, 0
+     - +28.9, 0
+     - +12.1, 0
      - 0
-     - 13.47%
+     - 8.55%
    * - 1 (round's own extraction)
-     - +60.2, 0
-     - +248.4, 0
-     - +28.0, 0
-     - +9.9, 0
-     - 0 of 30,535
-     - 13.47%
+     - +18.6, 0
+     - +235.3, 0
+     - +28.9, 0
+     - +12.1, 0
+     - 0 of 31,077
+     - 8.55%
    * - 1 (whole sign-off)
-     - +92.7, 0
+     - +73.8, 0
      - met (fast-corner setup is not the limit)
-     - +26.6, 0 (functional and shift)
-     - +9.3, 0 (functional and shift)
+     - +30.6, 0 (functional and shift)
+     - +11.0, 0 (functional and shift)
      - 0 (``eco_touched_pct`` 0.0)
-     - 13.47%
+     - 8.55%
 
 The rounds' figures are those of the round's own extraction after detailed routing, with the
-scan controls left free as in the base flow. The round's own extraction reads setup about
-30 ps worse than sign-off.
+scan controls left free as in the base flow. On this layout the round's own extraction reads
+setup about 55 ps worse than sign-off, on the ``u_nxt`` loop, against about 30 ps on the base
+before the banks were paired. We have not traced the difference.
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 232 s
-   PASS  slack        39 of 39 items passed, 1388 s
-   PASS  ir           2 of 2 items passed, 2148 s
-   PASS  mutants      2 of 2 items passed, 3170 s
-   PASS  drc          3 of 3 items passed, 3224 s
+   PASS  frozen       5 of 5 items passed, 227 s
+   PASS  slack        39 of 39 items passed, 499 s
+   PASS  ir           2 of 2 items passed, 1947 s
+   PASS  mutants      2 of 2 items passed, 2728 s
+   PASS  drc          3 of 3 items passed, 2755 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -87,7 +87,11 @@ scan controls left free as in the base flow. The round's own extraction reads se
 register by register), and sign-off's own ``equiv`` and ``rtl`` checks passed. The base repairs
 at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include) while its committed
 constraints and sign-off stay at 1,111.1 ps, so the round has nothing to repair and leaves every
-cell as it was. Static drop is 0.81% and power 87.2 mW on the workload at 937.5 MHz.
+cell as it was. Static drop is 0.92% and power 87.1 mW on the workload at 937.5 MHz.
+
+The ECO on the base signed off at commit 7a9e971, before the banks were paired, was the same:
+no cell touched, setup +92.7 ps at 1,066.7 ps in sign-off and hold +9.3 ps. On the paired
+layout without the SRAM margin (commit 8b9c3e0) it read setup +72.8 ps and hold +1.2 ps.
 
 The ECO before this one, on the base signed off at commit 1596529, was the same: no cell
 touched, setup +62.1 ps at 1,066.7 ps, and shift-mode hold +0.4 ps, which the rebuilt base
