@@ -171,6 +171,23 @@ The margin cost 683 hold buffers and 8 ps of setup against the layout without it
 routing overflowed on 1,130 tracks instead of 926, still 41% below the signed-off base. The
 round's own extraction reads ECO setup at +18.6 ps where sign-off reads +73.8 ps.
 
+Two trials on the SRAM clock aim
+--------------------------------
+
+Two more trials aimed at the clock check's miss, with the flow to GDS and the clock check, and
+sign-off's slack check on the first. Neither was kept, and this layout stands.
+
+The placement estimate that aims the branches prices clock wire at 51 ohm/um, while the long
+branches route mostly on M6 and M7 at 12 to 13 ohm/um. On this layout the branches that tap the
+tree's root reached their macros 12 to 28 ps sooner than estimated, and those on leaf nets
+within 3 ps. With the clock wires estimated as M6 and no allowance for routing, every macro led
+its registers by 43.6 to 68.4 ps and the clock check passed, but sign-off's fast-corner hold fell
+to +3.9 ps (setup +124.8 ps), on a scan input of the queue that the flow read at +9.1 ps. With
+the hold margin raised from 15 to 20 ps as well, the flow read +12.2 ps of hold at the fast
+corner, but bank 7 then led by 70.6 ps, and the flow added 3,388 hold buffers. The leads still
+came out up to 20 ps ahead of the estimate, spread over about 25 ps, against a window of 40 ps.
+We stopped there, since each trial moved the miss rather than removing it.
+
 Open and unchecked
 ------------------
 

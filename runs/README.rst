@@ -103,6 +103,24 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,351
      - ``2026-12-21-bank-pairs.rst``
+   * - SRAM branches aimed with clock wires estimated as M6 (not kept)
+     - GDS, sign-off slack check
+     - +124.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - not kept
+     - not read
+     - not kept
+     - ``2026-12-21-bank-pairs.rst``
+   * - The same with 20 ps of hold margin (not kept)
+     - GDS
+     - +109.3
+     - 0
+     - +12.2
+     - not kept
+     - not read
+     - not kept
+     - ``2026-12-21-bank-pairs.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
