@@ -125,6 +125,15 @@ synchronizer. The SRAM clock pins hang on the register tree about 50 ps earlier 
 registers that drive their inputs, so that the macros' 50 ps of input hold is met without hold
 buffers. Port registers are balanced within 30 ps of the mean arrival.
 
+Each SRAM clock pin is driven by a branch of two buffers, a head beside the ungated tree net
+that it taps and a tail beside the pin. The tree stage chooses the tap and the head's size from
+the placement estimate, which misses the routed arrival by up to about 30 ps on the long
+branches from the tree's root. After detailed routing, the flow therefore extracts the routes
+and trims every branch that leads its registers by less than 40 or more than 60 ps. The head
+changes only its threshold voltage, which keeps its footprint and the tree's wires, and the
+tail changes its size or threshold voltage and is routed again. The clock check holds every
+lead within 30 to 70 ps.
+
 Floorplan
 ---------
 

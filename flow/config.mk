@@ -54,6 +54,11 @@ export HOLD_SLACK_MARGIN = 15
 # within the 30 ps that the port budgets allow around the mean arrival.
 export CTS_ARGS = -max_skew 25
 
+# Routing
+# The SRAM clock branches are trimmed on the extracted routes, which the tree stage can only
+# estimate.
+export POST_DETAIL_ROUTE_TCL = $(USEQ_ROOT)/flow/scripts/sram_clock_trim.tcl
+
 # Reports
 export PRE_FINAL_REPORT_TCL = $(USEQ_ROOT)/flow/scripts/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(USEQ_ROOT)/flow/scripts/final_timing.tcl
