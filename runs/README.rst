@@ -121,6 +121,15 @@ taps. Records of the runs that decided something are beside this file.
      - not read
      - not kept
      - ``2026-12-21-bank-pairs.rst``
+   * - SRAM clock branches trimmed after detailed routing
+     - GDS, whole sign-off: PASS
+     - +109.2 (sign-off)
+     - 0
+     - +10.9 func, +30.6 shift at SS (sign-off)
+     - 1,066
+     - 0
+     - 4,351
+     - ``2026-12-21-sram-clock-trim.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``

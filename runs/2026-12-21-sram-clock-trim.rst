@@ -1,0 +1,157 @@
+SRAM clock branches trimmed after detailed routing
+==================================================
+
+Runs: the flow to GDS and the hand-off views, ``make eco``, a whole ``signoff run`` of the base
+and of the ECO (``-j 7`` each, side by side, 41 minutes), and ``make project-checks eco-equiv
+eco-vt-check``, all at commit 2285a2d with the flow at 8 threads, on the unchanged netlist.
+Before that, two trials of the new stage to the final report and the clock check.
+
+The miss
+--------
+
+On the layout of commit 6857316 the project's clock check failed on one macro:
+
+.. code-block:: text
+
+   u_store.g_bank[6].u_bank.u_macro: clock 241.6 ps, 283 driving registers at 312.9 ps, leads by 71.4 ps, 0 hold buffers on its inputs
+   FAIL: u_store.g_bank[6].u_bank.u_macro clock leads its input registers by 71.4 ps, outside 30 to 70 ps
+
+The tree stage aims each SRAM clock branch with the placement estimate. On the routed layout
+the branches landed from 2 ps later to 28 ps earlier than aimed, a spread of 30 ps against a
+window of 40 ps, and the two trials of the session before (clock wires estimated as M6, more
+hold margin) only moved the miss to another bank. The error comes from the wires, which the
+tree stage cannot know, so we now measure them.
+
+Fix
+---
+
+A hook after detailed routing (``flow/scripts/sram_clock_trim.tcl``) extracts the routed
+layout, measures each macro's lead the way the clock check does, and trims every branch outside
+40 to 60 ps. For each, it tries the head in its three threshold voltages and the tail in five
+sizes and three threshold voltages, timed on the branch's extracted wires, and keeps the
+closest to 50 ps. The head's footprint does not change, so the tree net that it taps keeps its
+wires. The tails are placed legally with every other cell held, their two nets are routed
+again, and the loop repeats, three passes at most.
+
+The first trial read the leads on the extraction held in memory, and they came out 8 to 24 ps
+below what the clock check reads from the final SPEF (bank 1 at 21.3 ps against 45.1 ps), so
+it trimmed the wrong branches and the check failed on three banks. The same extraction written
+to SPEF and read back, as the final report does, gives the clock check's figures to 0.1 ps,
+and the stage now does that.
+
+.. code-block:: text
+
+   pass 1: u_store.g_bank\[6\].u_bank.u_macro leads by 71.3 ps (BUFx12f_ASAP7_75t_R, BUFx4f_ASAP7_75t_R)
+   pass 1: u_store.g_bank\[6\].u_bank.u_macro gets BUFx12f_ASAP7_75t_SL and BUFx2_ASAP7_75t_R, lead 49.2 ps on the present wires
+   pass 1: 6 branches trimmed, 6 tails placed and routed again
+   pass 2: u_store.g_bank\[6\].u_bank.u_macro leads by 49.2 ps (BUFx12f_ASAP7_75t_SL, BUFx2_ASAP7_75t_R)
+   tree net clknet_0_core_clk routed again, 223775 to 223757 dbu of wire
+
+One pass trimmed six branches, and the second found all ten inside the window. The root net,
+which seven heads tap, lost 18 nm of wire in the router's repair around the new tails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead at SS (ps)
+     - Bank 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - Patch 0
+     - Patch 1
+   * - Before (6857316)
+     - 66.8
+     - 45.1
+     - 66.0
+     - 47.6
+     - 66.8
+     - 62.3
+     - 71.4
+     - 34.6
+     - 57.7
+     - 58.0
+   * - Trimmed (2285a2d)
+     - 48.1
+     - 45.1
+     - 48.5
+     - 47.6
+     - 52.8
+     - 47.9
+     - 49.2
+     - 48.8
+     - 57.7
+     - 58.0
+
+Whole sign-off
+--------------
+
+Both whole runs gave SIGNOFF PASS, the base with 28 checks and the ECO with 29, and every
+project check passed, the clock check included. The ECO round again touched no instance, and
+its netlist was proved equal to the frozen one.
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.10922 ns (at least 0), be_cond[6] to u_nxt.condition_q[6]$_DFF_P_/D
+   slack hold/func/FF: 0.010946 ns (at least 0), u_entry.g_override[16].key_q[10]$_DFF_P_/QN to u_decq.g_entry[0].address_q[2]$_DFF_P_/SI
+   ir drop/VDD: 0.92714 % (at most 2), 5.84 mV at sram_clkhead_6 (156.654, 102.87)
+   SIGNOFF PASS useq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (6857316)
+     - Trimmed (2285a2d)
+   * - Setup, func, SS
+     - +109.2 ps
+     - +109.2 ps
+   * - Hold, func and shift, FF
+     - +11.0 ps
+     - +10.9 ps
+   * - Worst hold on an SRAM input, FF (sign-off)
+     - not among the ten worst
+     - +40.2 ps (bank 4 write data)
+   * - ECO setup at 1,066.7 ps
+     - +73.8 ps
+     - +73.8 ps
+   * - SRAM clock leads
+     - 34.6 to 71.4 ps
+     - 45.1 to 58.0 ps
+   * - Static drop, VDD
+     - 0.88%
+     - 0.93%
+   * - Power on the workload's traffic
+     - 85.9 mW
+     - 85.9 mW
+   * - Wire length at sign-off
+     - 690.8 mm
+     - 690.8 mm
+
+Global routing is unchanged by the stage, which runs after it: 1,130 tracks of overflow on 1,066
+gcell edges.
+
+The ECO round's own figure
+--------------------------
+
+The ECO round reads setup at +18.6 ps where sign-off reads +73.8 ps. Its worst path starts at
+``scan_mode``, which the round leaves free, as the base flow does, so that hold repair sees the
+shift paths. Sign-off holds ``scan_mode`` constant in each mode. With the functional constraints
+as written, the same extraction reads +40.3 ps on ``u_steer.alloc_uop[159]``. The remaining
+33 ps lie between the flow's extraction and sign-off's, as on earlier layouts.
+
+Open and unchecked
+------------------
+
+- The trim moves SRAM clocks after the last hold repair. Sign-off reads the SRAM inputs at
+  +40.2 ps of fast-corner hold, so nothing needed repair here, but the stage itself does not
+  check hold.
+- Six of the trimmed cells are LVT or SLVT clock buffers among an RVT tree, so those branches
+  track the tree less well across corners. Sign-off's timing at SS, TT and FF covers this layout
+  only.
+- The macro names in the stage's report keep the escape characters of the timing tool's names.
