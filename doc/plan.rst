@@ -131,8 +131,9 @@ the placement estimate, which misses the routed arrival by up to about 30 ps on 
 branches from the tree's root. After detailed routing, the flow therefore extracts the routes
 and trims every branch that leads its registers by less than 40 or more than 60 ps. The head
 changes only its threshold voltage, which keeps its footprint and the tree's wires, and the
-tail changes its size or threshold voltage and is routed again. The clock check holds every
-lead within 30 to 70 ps.
+tail changes its size or threshold voltage and is routed again. Because this comes after the
+last hold repair, the stage then times hold on the SRAM inputs at the fast corner and stops the
+flow if any input misses. The clock check holds every lead within 30 to 70 ps.
 
 Floorplan
 ---------

@@ -149,9 +149,16 @@ Open and unchecked
 ------------------
 
 - The trim moves SRAM clocks after the last hold repair. Sign-off reads the SRAM inputs at
-  +40.2 ps of fast-corner hold, so nothing needed repair here, but the stage itself does not
-  check hold.
+  +40.2 ps of fast-corner hold, so nothing needed repair here. The stage now
+  times that hold itself (+36.1 ps with the flow's constraints) and stops the flow on a miss,
+  which it did when the bound was raised to 100 ps for a test:
+
+  .. code-block:: text
+
+     Error: detail_route.tcl, 73 SRAM clock trim: hold on the SRAM inputs misses by -36.057022 ps
+
+  It cannot repair such a miss. The rebuilt layout with the check is identical to the signed-off
+  one (same DEF, GDS and netlist).
 - Six of the trimmed cells are LVT or SLVT clock buffers among an RVT tree, so those branches
   track the tree less well across corners. Sign-off's timing at SS, TT and FF covers this layout
   only.
-- The macro names in the stage's report keep the escape characters of the timing tool's names.

@@ -19,6 +19,10 @@ proc trim_note {text} {
     puts "SRAM clock trim: $text"
 }
 
+proc trim_name {name} {
+    string map {\\ {}} $name
+}
+
 proc lead_of {macro} {
     expr {[driver_arrival $macro core_clk] - [rise_arrival [get_pins $macro/clk] core_clk]}
 }
@@ -86,7 +90,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     foreach branch $branches {
         lassign $branch macro head tail
         set lead [lead_of $macro]
-        trim_note [format "pass %d: %s leads by %.1f ps (%s, %s)" $pass $macro $lead \
+        trim_note [format "pass %d: %s leads by %.1f ps (%s, %s)" $pass [trim_name $macro] $lead \
             [[$head getMaster] getName] [[$tail getMaster] getName]]
         if {abs($lead - $::trim_target) > $::trim_tolerance} {
             lappend outside $branch
@@ -129,7 +133,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         replace_cell [get_cells [$tail getName]] [get_lib_cells */$tail_master]
         set_dont_touch [get_cells [$head getName]]
         set_dont_touch [get_cells [$tail getName]]
-        trim_note [format "pass %d: %s gets %s and %s, lead %.1f ps on the present wires" $pass $macro \
+        trim_note [format "pass %d: %s gets %s and %s, lead %.1f ps on the present wires" $pass [trim_name $macro] \
             $head_master $tail_master [lead_of $macro]]
         if {$tail_master ne $tail_start} {
             lappend moved $tail
@@ -174,6 +178,33 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     trim_note "pass $pass: [llength $outside] branches trimmed, [llength $moved] tails placed and routed again"
 }
+# Hold on the SRAM inputs at the fast corner
+# The trim comes after the last hold repair, so a branch made later must not leave an input short.
+set worst_hold ""
+foreach branch $branches {
+    set macro [lindex $branch 0]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
+    foreach path [find_timing_paths -to $inputs -path_delay min -corner fast] {
+        set slack [get_property $path slack]
+        if {$worst_hold eq "" || $slack < $worst_hold} {
+            set worst_hold $slack
+            set worst_pin [get_full_name [get_property $path endpoint]]
+        }
+    }
+}
+if {$worst_hold eq ""} {
+    error "SRAM clock trim: no hold path reaches the SRAM inputs"
+}
+trim_note [format "worst hold on the SRAM inputs at the fast corner: %.1f ps at %s" $worst_hold [trim_name $worst_pin]]
+if {$worst_hold < 0} {
+    error [format "SRAM clock trim: hold on the SRAM inputs misses by %.1f ps" [expr {-$worst_hold}]]
+}
+
 foreach before $taps_before after [tap_wires $branches] {
     if {$before ne $after} {
         trim_note "tree net [lindex $before 0] routed again, [lindex $before 1] to [lindex $after 1] dbu of wire"
