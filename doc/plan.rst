@@ -143,12 +143,16 @@ west region, and the AXI logic in the southwest corner. The eight banks stand in
 two, one bank on the south edge (mirrored, MX) and one on the north edge (R0), so that the
 read-data pins of every bank, which fakeram7 has on its west edge, face a channel of 18 um on
 that side and the middle band between the rows. A column holds the two banks whose read data
-meet in one gate of a line multiplexer, so that this first stage sits in the band at its column
-and only its output crosses the other columns. From west to east the columns hold banks 4 and 6,
-5 and 7, 1 and 3, and 0 and 2, and the last two pairs, whose gates also take a patch RAM's read
-data, stand next to the patch column. The macro script finds the pairs in the netlist. With
-banks 0 to 3 in a row along the south edge, each of those gates had inputs two columns apart,
-and 1,024 read-data wires crossed the band's busiest column. The middle band holds the
+meet in one gate of a line multiplexer. From west to east the columns hold banks 4 and 6, 5 and
+7, 1 and 3, and 0 and 2, and the last two pairs, whose gates also take a patch RAM's read data,
+stand next to the patch column. The macro script finds the pairs in the netlist. With banks 0
+to 3 in a row along the south edge, each of those gates had inputs two columns apart, and 1,024
+read-data wires crossed the band's busiest column. Each line multiplexer is a chain of two
+gates per bit. The gate of the eastern pair (with the patch RAM) stands in the band at its
+column, and only its output runs west. The gate of the western pair is the last of the chain
+and feeds the line register, so it sits beside the line registers in the middle of the band,
+and the read data of banks 4 to 7 still run about 50 to 100 um east to it. These wires are the
+largest group of nets in the global router's remaining overflow. The middle band holds the
 next-address unit, the bank multiplexers and the line registers. The two patch RAMs close the
 rows at the east end, with steering and the output registers between them against the east edge.
 

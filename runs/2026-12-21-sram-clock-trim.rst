@@ -136,6 +136,33 @@ its netlist was proved equal to the frozen one.
 Global routing is unchanged by the stage, which runs after it: 1,130 tracks of overflow on 1,066
 gcell edges.
 
+Where the overflow comes from
+-----------------------------
+
+Of the overflow, 1,062 tracks are horizontal. 729 tracks lie between x = 120 and 180 um, 481 of
+them in the middle band (y = 85 to 115 um). We traced the drivers of the nets that the congestion
+report names there. Read-data nets of the macros are 28% of the 14,027 net entries, led by banks
+4 (762), 5 (726), 3 (622) and 1 (560), and the rest are mostly nets of synthesized gates.
+
+Following ``rd_out[0]`` of bank 4 shows why pairing the banks by column did not shorten these
+wires:
+
+.. code-block:: text
+
+   _29543_ AO221x1 A2 <- u_store.g_bank[4].u_bank.u_macro/rd_out[0] at (65.5, 2.2)
+   _29543_ AO221x1 B2 <- u_store.g_bank[6].u_bank.u_macro/rd_out[0] at (65.5, 119.3)
+   _29543_ AO221x1 C  <- _29542_ (AO332, banks 0, 2 and patch RAM 0) at (221.3, 90.2)
+   _29543_ AO221x1 at (162.3, 90.7), Y -> u_store.even_line_q[0] at (171.6, 90.7)
+
+Each line multiplexer bit is a chain of two gates. The eastern pair's gate (AO332, with its
+patch RAM) stands at its column, but the western pair's gate is the last of the chain and
+drives the line register, so the placer puts it beside the register in the middle of the band.
+Moving it to its column would not help, since its third input would then come 150 um west and
+its output go 100 um back. Each bit of the western pairs therefore crosses the middle columns
+twice, whatever the gate's place, and only a different netlist structure would change that.
+The RTL is frozen, so this stays open. ``doc/plan.rst`` no longer says that every pair's first
+stage sits at its column.
+
 The ECO round's own figure
 --------------------------
 
