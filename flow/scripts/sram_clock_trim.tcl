@@ -178,6 +178,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     trim_note "pass $pass: [llength $outside] branches trimmed, [llength $moved] tails placed and routed again"
 }
+
 # Hold on the SRAM inputs at the fast corner
 # The trim comes after the last hold repair, so a branch made later must not leave an input short.
 set worst_hold ""
