@@ -7,6 +7,10 @@
 # tree net that it taps keeps its wires, and only the tails' two nets are routed again. The
 # report lists any tapped tree net whose wire length the router changed.
 
+# The tail drives the macro's 25 fF clock pin, so it is BUFx3 or larger, which keeps the pin's
+# slew near 100 ps at the slow corner (BUFx2 gives about 146 ps). The tree is RVT, so an LVT or
+# SLVT cell in a branch must bring the lead at least 2 ps closer to its target.
+
 source [file join [file dirname [info script]] sram_clock_arrival.tcl]
 
 set ::trim_target 50.0
@@ -79,8 +83,9 @@ proc tap_wires {branches} {
 }
 set taps_before [tap_wires $branches]
 
-set tail_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8}
+set tail_sizes {BUFx3 BUFx4f BUFx6f BUFx8}
 set vts {R L SL}
+set vt_price 2.0
 
 for {set pass 1} {$pass <= 3} {incr pass} {
     routed_parasitics
@@ -121,6 +126,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 foreach tail_vt $vts {
                     replace_cell [get_cells [$tail getName]] [get_lib_cells */${tail_size}_ASAP7_75t_$tail_vt]
                     set error [expr {abs([lead_of $macro] - $::trim_target)}]
+                    set error [expr {$error + $vt_price * (($head_vt ne "R") + ($tail_vt ne "R"))}]
                     if {$best_error < 0 || $error < $best_error - 0.5} {
                         set best [list ${head_size}_ASAP7_75t_$head_vt ${tail_size}_ASAP7_75t_$tail_vt]
                         set best_error $error
