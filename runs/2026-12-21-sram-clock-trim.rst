@@ -1,10 +1,11 @@
 SRAM clock branches trimmed after detailed routing
 ==================================================
 
-Runs: the flow to GDS and the hand-off views, ``make eco``, a whole ``signoff run`` of the base
-and of the ECO (``-j 7`` each, side by side, 41 minutes), and ``make project-checks eco-equiv
-eco-vt-check``, all at commit 2285a2d with the flow at 8 threads, on the unchanged netlist.
-Before that, two trials of the new stage to the final report and the clock check.
+Runs: at commits 2285a2d and 055b3c9, the flow to GDS and the hand-off views, ``make eco``, a
+whole ``signoff run`` of the base and of the ECO (``-j 7`` each, side by side, 41 to 43
+minutes), and ``make project-checks eco-equiv eco-vt-check``, with the flow at 8 threads, on the
+unchanged netlist. Before that, two trials of the new stage to the final report and the clock
+check.
 
 The miss
 --------
@@ -27,11 +28,12 @@ Fix
 
 A hook after detailed routing (``flow/scripts/sram_clock_trim.tcl``) extracts the routed
 layout, measures each macro's lead the way the clock check does, and trims every branch outside
-40 to 60 ps. For each, it tries the head in its three threshold voltages and the tail in five
-sizes and three threshold voltages, timed on the branch's extracted wires, and keeps the
-closest to 50 ps. The head's footprint does not change, so the tree net that it taps keeps its
-wires. The tails are placed legally with every other cell held, their two nets are routed
-again, and the loop repeats, three passes at most.
+40 to 60 ps. For each, it tries the head in its three threshold voltages and the tail in
+several sizes and three threshold voltages, timed on the branch's extracted wires, and keeps
+the closest to 50 ps. The head's footprint does not change, so the tree net that it taps keeps
+its wires. The tails are placed legally with every other cell held, their two nets are routed
+again, and the loop repeats, three passes at most. Then the stage times hold on the SRAM inputs
+at the fast corner and stops the flow on a miss.
 
 The first trial read the leads on the extraction held in memory, and they came out 8 to 24 ps
 below what the clock check reads from the final SPEF (bank 1 at 21.3 ps against 45.1 ps), so
@@ -39,16 +41,23 @@ it trimmed the wrong branches and the check failed on three banks. The same extr
 to SPEF and read back, as the final report does, gives the clock check's figures to 0.1 ps,
 and the stage now does that.
 
+The first version (commit 2285a2d) could pick any tail from BUFx2 up and any threshold voltage.
+It met the window with four BUFx2 tails and six LVT or SLVT buffers. A BUFx2 on the macro's
+25 fF clock pin gives 146 ps of slew at the slow corner, against 76 ps with the tree stage's
+BUFx4f. That layout passed the whole sign-off and every project check (setup +109.2 ps, hold
++10.9 ps, leads 45.1 to 58.0 ps), but we replaced it. Since commit 055b3c9 the tails start at
+BUFx3 (about 100 ps), and a cell off RVT must bring the lead at least 2 ps closer to 50 ps.
+
 .. code-block:: text
 
-   pass 1: u_store.g_bank\[6\].u_bank.u_macro leads by 71.3 ps (BUFx12f_ASAP7_75t_R, BUFx4f_ASAP7_75t_R)
-   pass 1: u_store.g_bank\[6\].u_bank.u_macro gets BUFx12f_ASAP7_75t_SL and BUFx2_ASAP7_75t_R, lead 49.2 ps on the present wires
+   pass 1: u_store.g_bank[6].u_bank.u_macro leads by 71.3 ps (BUFx12f_ASAP7_75t_R, BUFx4f_ASAP7_75t_R)
+   pass 1: u_store.g_bank[6].u_bank.u_macro gets BUFx12f_ASAP7_75t_R and BUFx3_ASAP7_75t_R, lead 58.3 ps on the present wires
    pass 1: 6 branches trimmed, 6 tails placed and routed again
-   pass 2: u_store.g_bank\[6\].u_bank.u_macro leads by 49.2 ps (BUFx12f_ASAP7_75t_SL, BUFx2_ASAP7_75t_R)
-   tree net clknet_0_core_clk routed again, 223775 to 223757 dbu of wire
+   pass 2: u_store.g_bank[6].u_bank.u_macro leads by 58.2 ps (BUFx12f_ASAP7_75t_R, BUFx3_ASAP7_75t_R)
+   worst hold on the SRAM inputs at the fast corner: 36.1 ps at u_store.g_bank[4].u_bank.u_macro/wd_in[132]
 
-One pass trimmed six branches, and the second found all ten inside the window. The root net,
-which seven heads tap, lost 18 nm of wire in the router's repair around the new tails.
+One pass trimmed six branches, all with RVT cells, and the second found all ten inside the
+window. No tapped tree net was routed again.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +84,7 @@ which seven heads tap, lost 18 nm of wire in the router's repair around the new 
      - 34.6
      - 57.7
      - 58.0
-   * - Trimmed (2285a2d)
+   * - First trim (2285a2d)
      - 48.1
      - 45.1
      - 48.5
@@ -86,19 +95,30 @@ which seven heads tap, lost 18 nm of wire in the router's repair around the new 
      - 48.8
      - 57.7
      - 58.0
+   * - RVT, BUFx3 or larger (055b3c9)
+     - 52.2
+     - 45.1
+     - 52.4
+     - 47.6
+     - 52.8
+     - 46.8
+     - 58.3
+     - 48.3
+     - 57.7
+     - 58.0
 
 Whole sign-off
 --------------
 
-Both whole runs gave SIGNOFF PASS, the base with 28 checks and the ECO with 29, and every
-project check passed, the clock check included. The ECO round again touched no instance, and
-its netlist was proved equal to the frozen one.
+Both whole runs at commit 055b3c9 gave SIGNOFF PASS, the base with 28 checks and the ECO with
+29, and every project check passed, the clock check included. The ECO round again touched no
+instance, and its netlist was proved equal to the frozen one.
 
 .. code-block:: text
 
-   slack setup/func/SS: 0.10922 ns (at least 0), be_cond[6] to u_nxt.condition_q[6]$_DFF_P_/D
-   slack hold/func/FF: 0.010946 ns (at least 0), u_entry.g_override[16].key_q[10]$_DFF_P_/QN to u_decq.g_entry[0].address_q[2]$_DFF_P_/SI
-   ir drop/VDD: 0.92714 % (at most 2), 5.84 mV at sram_clkhead_6 (156.654, 102.87)
+   slack setup/func/SS: 0.10916 ns (at least 0), be_cond[6] to u_nxt.condition_q[6]$_DFF_P_/D
+   slack hold/func/FF: 0.010983 ns (at least 0), u_entry.g_override[16].key_q[10]$_DFF_P_/QN to u_decq.g_entry[0].address_q[2]$_DFF_P_/SI
+   ir drop/VDD: 0.8773 % (at most 2), 5.53 mV at sram_clkhead_6 (156.654, 102.87)
    SIGNOFF PASS useq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -107,29 +127,46 @@ its netlist was proved equal to the frozen one.
 
    * - Figure
      - Before (6857316)
-     - Trimmed (2285a2d)
+     - First trim (2285a2d)
+     - RVT trim (055b3c9)
    * - Setup, func, SS
+     - +109.2 ps
      - +109.2 ps
      - +109.2 ps
    * - Hold, func and shift, FF
      - +11.0 ps
      - +10.9 ps
+     - +11.0 ps
    * - Worst hold on an SRAM input, FF (sign-off)
      - not among the ten worst
+     - +40.2 ps
      - +40.2 ps (bank 4 write data)
    * - ECO setup at 1,066.7 ps
+     - +73.8 ps
      - +73.8 ps
      - +73.8 ps
    * - SRAM clock leads
      - 34.6 to 71.4 ps
      - 45.1 to 58.0 ps
+     - 45.1 to 58.3 ps
+   * - Slew at the SRAM clock pins, SS (flow's extraction)
+     - 76 ps
+     - up to 146 ps
+     - up to 100 ps
+   * - Branch cells off RVT
+     - 0
+     - 6
+     - 0
    * - Static drop, VDD
      - 0.88%
      - 0.93%
+     - 0.88%
    * - Power on the workload's traffic
      - 85.9 mW
      - 85.9 mW
+     - 85.9 mW
    * - Wire length at sign-off
+     - 690.8 mm
      - 690.8 mm
      - 690.8 mm
 
@@ -176,16 +213,16 @@ Open and unchecked
 ------------------
 
 - The trim moves SRAM clocks after the last hold repair. Sign-off reads the SRAM inputs at
-  +40.2 ps of fast-corner hold, so nothing needed repair here. The stage now
-  times that hold itself (+36.1 ps with the flow's constraints) and stops the flow on a miss,
-  which it did when the bound was raised to 100 ps for a test:
+  +40.2 ps of fast-corner hold, so nothing needed repair here. The stage times that hold
+  itself (+36.1 ps with the flow's constraints) and stops the flow on a miss, which it did when
+  the bound was raised to 100 ps for a test:
 
   .. code-block:: text
 
      Error: detail_route.tcl, 73 SRAM clock trim: hold on the SRAM inputs misses by -36.057022 ps
 
-  It cannot repair such a miss. The rebuilt layout with the check is identical to the signed-off
-  one (same DEF, GDS and netlist).
-- Six of the trimmed cells are LVT or SLVT clock buffers among an RVT tree, so those branches
-  track the tree less well across corners. Sign-off's timing at SS, TT and FF covers this layout
-  only.
+  It cannot repair such a miss.
+- Slew at the SRAM clock pins reaches about 100 ps at the slow corner with BUFx3 tails. The
+  kit's fakeram7 view allows 227 ps, and the clock check's 60 ps covers the registers only.
+- A later layout whose branches need more than the tails can give stays outside the window
+  after three passes, and then the clock check fails, as it should.

@@ -121,11 +121,20 @@ taps. Records of the runs that decided something are beside this file.
      - not read
      - not kept
      - ``2026-12-21-bank-pairs.rst``
-   * - SRAM clock branches trimmed after detailed routing
+   * - SRAM clock branches trimmed after detailed routing, any tail and Vt (replaced)
      - GDS, whole sign-off: PASS
      - +109.2 (sign-off)
      - 0
      - +10.9 func, +30.6 shift at SS (sign-off)
+     - 1,066
+     - 0
+     - 4,351
+     - ``2026-12-21-sram-clock-trim.rst``
+   * - The same with RVT cells and BUFx3 or larger tails
+     - GDS, whole sign-off: PASS
+     - +109.2 (sign-off)
+     - 0
+     - +11.0 func, +30.6 shift at SS (sign-off)
      - 1,066
      - 0
      - 4,351

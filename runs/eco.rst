@@ -33,7 +33,7 @@ Rounds on the final base
 ------------------------
 
 Run: ``make eco`` on the routed base with the SRAM clock branches trimmed after detailed
-routing (commit 2285a2d), then ``signoff run signoff/useq_eco.toml --record -j 7``, 41 minutes
+routing (commit 055b3c9), then ``signoff run signoff/useq_eco.toml --record -j 7``, 43 minutes
 alongside the base's own run.
 
 .. list-table::
@@ -47,14 +47,14 @@ alongside the base's own run.
      - Cells touched
      - SLVT share
    * - 0 (round's own extraction of the base)
-     - +18.7, 0
+     - +18.6, 0
      - +235.3, 0
      - +28.8, 0
      - +12.1, 0
      - 0
      - 8.56%
    * - 1 (round's own extraction)
-     - +18.7, 0
+     - +18.6, 0
      - +235.3, 0
      - +28.8, 0
      - +12.1, 0
@@ -64,9 +64,9 @@ alongside the base's own run.
      - +73.8, 0
      - met (fast-corner setup is not the limit)
      - +30.6, 0 (functional and shift)
-     - +10.9, 0 (functional and shift)
+     - +11.0, 0 (functional and shift)
      - 0 (``eco_touched_pct`` 0.0)
-     - 8.57%
+     - 8.56%
 
 The rounds' figures are those of the round's own extraction after detailed routing, with the
 scan controls left free as in the base flow. The round reads setup 55 ps worse than sign-off.
@@ -78,11 +78,11 @@ banks were paired (``2026-12-21-sram-clock-trim.rst``).
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 230 s
-   PASS  slack        39 of 39 items passed, 461 s
-   PASS  ir           2 of 2 items passed, 1748 s
-   PASS  mutants      2 of 2 items passed, 2433 s
-   PASS  drc          3 of 3 items passed, 2459 s
+   PASS  frozen       5 of 5 items passed, 236 s
+   PASS  slack        39 of 39 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1956 s
+   PASS  mutants      2 of 2 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 2540 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -90,9 +90,10 @@ banks were paired (``2026-12-21-sram-clock-trim.rst``).
 register by register), and sign-off's own ``equiv`` and ``rtl`` checks passed. The base repairs
 at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include) while its committed
 constraints and sign-off stay at 1,111.1 ps, so the round has nothing to repair and leaves every
-cell as it was. Static drop is 0.96% and power 87.1 mW on the workload at 937.5 MHz.
+cell as it was. Static drop is 0.91% and power 87.1 mW on the workload at 937.5 MHz.
 
-The ECO on the base of commit 6857316, before the SRAM clock trim, was the same: no cell
+The ECO on the first trimmed base (commit 2285a2d) and on the base of commit 6857316, before
+the SRAM clock trim, was the same: no cell
 touched, setup +73.8 ps and hold +11.0 ps in sign-off, with drop at 0.92%.
 
 The ECO on the base signed off at commit 7a9e971, before the banks were paired, was the same:
