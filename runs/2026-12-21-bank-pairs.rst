@@ -192,7 +192,8 @@ Open and unchecked
 ------------------
 
 - The project's clock check fails on bank 6, whose clock leads its input registers by 71.4 ps
-  at SS, 1.4 ps past the 30 to 70 ps that the check allows (``signoff/pending``). The routed
+  at SS, 1.4 ps past the 30 to 70 ps that the check allows (``signoff/pending``; closed by the
+  trim of ``2026-12-21-sram-clock-trim.rst``). The routed
   branches arrive from 2 ps later to 28 ps earlier than the placement estimate that aims them,
   and the aim allows for 10 ps. The other nine macros lead by 34.6 to 66.8 ps. All other project
   checks passed: scan shift through the eight chains, the four-state run, the Vt share, the
