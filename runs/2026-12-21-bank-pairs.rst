@@ -18,7 +18,9 @@ horizontal, in the middle band and over the west bank columns, around x = 100 to
    M4     975011   248536   25.49%   3 / 0 / 592
    M6     961291   397053   41.30%   2 / 0 / 1051
    Total 6544980  1260087   19.25%   7 / 5 / 1916
-   [INFO GRT-9011] Tightest area (131.1, 103.7) (133.4, 106.0) um: 110% of what detailed routing can fill; 1.7% of the die is above 100%.
+
+The router put the tightest gcell, at (131.1, 103.7) um, at 110% of what detailed routing can
+fill, and 1.7% of the die above 100%.
 
 A third of the net hits in the congestion report were read-data nets of banks 0, 1, 4 and 5.
 Tracing ``rd_out[0]`` of each macro to its loads shows how synthesis built the line

@@ -139,6 +139,24 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,351
      - ``2026-12-21-sram-clock-trim.rst``
+   * - Placement density 0.48 (not adopted)
+     - global route
+     - -49.4 at 1,066.7 (functional -2.5)
+     - -1,212
+     - +15.0 (estimated)
+     - 781
+     - not routed
+     - not kept
+     - ``2026-12-21-placement-density.rst``
+   * - Placement density 0.40 (not adopted)
+     - global route
+     - -21.7 at 1,066.7 (functional +2.3)
+     - -83
+     - +15.1 (estimated)
+     - 829
+     - not routed
+     - not kept
+     - ``2026-12-21-placement-density.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
