@@ -232,6 +232,9 @@ scan ports carry the same clocks there as in shift mode (chain 7 on ``axi_clk``)
 the shift paths is repaired with the rest. The SRAM inputs get 10 ps more, as 18 ps of hold
 uncertainty at the macro clock pins in the flow's constraints alone, because sign-off's
 extraction makes the long SRAM clock branches slower at the fast corner than the flow's does.
+``make hold-gap`` compares the two pin by pin after a sign-off run. On the signed-off base,
+sign-off read endpoints under 30 ps at most 5.5 ps below the flow, and SRAM inputs at most
+11.3 ps below (8.7 ps on those under 60 ps).
 
 RTL freeze
 ----------
