@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks on the placed design: constraints in every mode, macros and supplies.
+# Checks on the placed design: constraints in every mode, macros and supplies, early route.
 # Usage: ci_checks.sh PLACED_ODB REPORT_DIR
 set -u
 
@@ -35,6 +35,18 @@ if ! ODB=$odb "$PNR_EXE" -no_init -exit "$here/scripts/check_physical.tcl" > "$l
     echo "FAIL: macros or supplies (see $log)"
     grep -E "^(FAIL|Error|\[ERROR)" "$log" | head -20
     failed=1
+fi
+
+# Early global route, against 2% of gcells over capacity in each direction, which the placement
+# notes of "Innovus flow (2): Place" (section 17, checking the results) give as safe to route.
+log=$reports/early_route.log
+if ! ODB=$odb PLATFORM_DIR=$FLOW_HOME/platforms/asap7 FLOW_CONFIG=$here/config.mk REPORT_DIR=$reports \
+        LIMIT=${EARLY_ROUTE_LIMIT:-2} "$PNR_EXE" -no_init -exit "$here/scripts/early_route.tcl" > "$log" 2>&1; then
+    echo "FAIL: early global route (see $log)"
+    grep -E "^(FAIL|Error|\[ERROR)" "$log" | head -20
+    failed=1
+else
+    grep -E "^pass" "$log"
 fi
 
 if [ $failed -ne 0 ]; then
