@@ -157,6 +157,33 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - not kept
      - ``2026-12-21-placement-density.rst``
+   * - Patch RAM 1 at the west end, density 0.65, 6 threads (not adopted)
+     - global route
+     - +17.3 at 1,066.7 (functional +17.3)
+     - 0
+     - +15.0 (estimated)
+     - 286
+     - not routed
+     - not kept
+     - ``2026-12-21-west-patch-ram.rst``
+   * - Patch RAM 1 at the west end, density 0.57, 6 threads (not adopted)
+     - global route
+     - +22.4 at 1,066.7 (functional +22.4)
+     - 0
+     - +15.0 (estimated)
+     - 233
+     - not routed
+     - not kept
+     - ``2026-12-21-west-patch-ram.rst``
+   * - Patch RAM 1 at the west end, density 0.50, 6 threads (not adopted)
+     - global route
+     - +31.1 at 1,066.7 (functional +48.4)
+     - 0
+     - +15.1 (estimated)
+     - 791
+     - not routed
+     - not kept
+     - ``2026-12-21-west-patch-ram.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
