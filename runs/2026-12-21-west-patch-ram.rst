@@ -1,10 +1,11 @@
 Odd line's patch RAM at the west end (trial, not adopted)
 ==========================================================
 
-Runs: three trials of the flow from synthesis to global route at 6 threads, on commit ef22faf
+Runs: trials of the flow from synthesis to global route, on commit ef22faf
 with ``runs/trials/west-patch-ram.diff`` applied (``git apply``, then ``make global-route
-PNR_THREADS=6``), at placement densities of 0.65, 0.57 and 0.50. Neither went on to detailed
-routing, and nothing was signed off. The signed-off layout is unchanged.
+PNR_THREADS=6``), at placement densities of 0.65, 0.57 and 0.50 at 6 threads, and at 0.65 again
+at 8 threads, which gave the same figures. None went on to detailed routing, and nothing was
+signed off. The signed-off layout is unchanged.
 
 Cause
 -----
