@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone, and a
-second reading of the plan later added the cases S1 to S5. Each row gives the failing case as it
+second reading of the plan later added the cases S1 to S5. The floorplan with patch RAM 1 at the
+west end was reviewed in the same way, from the requirements and the specification, and added
+F1 to F5. Each row gives the failing case as it
 was worked through, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are those of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -121,4 +123,42 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - serious
      - The grid must keep its M7 landing pads off reserved tracks. The floorplan check counts
        power shapes on reserved M7 tracks
+     - floorplan check (``scripts/check_floorplan``)
+   * - F1
+     - Patch RAM 0 and banks 0 and 2 face west while steering lies east, so over their column
+       768 read-data bits cross the band (both lines east, patch RAM 0 west), not the 256 that
+       the specification first counted
+     - moderate
+     - The count in the specification is corrected. Facing banks 0 and 2 east into a channel
+       shared with patch RAM 0 was not taken, because the gate of banks 4 and 6 stays last in
+       the netlist's chain and its input would still run west. The routed base has 3 tracks of
+       overflow there
+     - ``runs/2026-12-21-west-patch-ram.rst`` (overflow map)
+   * - F2
+     - The first channel carries the pins of patch RAM 1 and of banks 1 and 3 in 30 um, 35 wires
+       an um against 29 in the 18 um channels, and the row has no room to widen it
+     - moderate
+     - None. The routed base has 4 tracks of overflow in the first channel and the channels
+       route clean
+     - ``runs/2026-12-21-west-patch-ram.rst``
+   * - F3
+     - ASAP7's M7 runs north to south, while the core's decode-to-rename wiring over the block
+       presumably runs west to east, so the reserved tracks may not serve it
+     - moderate
+     - None in the block. The requirements fix the reservation on M7, and its direction is a
+       question for the core's floorplan, recorded in the integration notes
+     - integration notes
+   * - F4
+     - The specification gave no grid pitches or IR figure for the corner patch RAM, and
+       nothing showed that the M8 and M9 straps cross it
+     - minor
+     - The specification states that the M8 and M9 straps cross every macro. Static drop is
+       measured with every macro active
+     - IR check of the sign-off run, ``make ir-check``
+   * - F5
+     - Patch RAM 0's orientation, the edge of each bank of a pair and the halos were not stated,
+       and two sentences on the channels were out of date
+     - minor
+     - The specification now lists every macro's orientation, pin side and channel, and the
+       halo
      - floorplan check (``scripts/check_floorplan``)

@@ -59,6 +59,9 @@ Physical
 --------
 
 The block uses M1 to M7 for signals and leaves one M7 track in three free for the core's
-decode-to-rename wiring passing over it. M8 and M9 carry power. The block is fed at its M9 pins.
+decode-to-rename wiring passing over it. M7 runs north to south in ASAP7, so the free tracks
+serve wiring that crosses the block in that direction. Wiring from the decoders in the west to
+allocation in the east would need another layer or a route around the block, which the core's
+floorplan must settle. M8 and M9 carry power. The block is fed at its M9 pins.
 The static drop limit of 2% per rail is the block's own share; the level above must budget its
 own drop on top of it, since the drops add.

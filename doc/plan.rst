@@ -141,23 +141,59 @@ flow if any input misses. The clock check holds every lead within 30 to 70 ps.
 Floorplan
 ---------
 
-Data flows west to east. The decode port, the entry PLA, the overrides and the queue sit in the
-west region, and the AXI logic in the southwest corner. The eight banks stand in four columns of
-two, one bank on the south edge (mirrored, MX) and one on the north edge (R0), so that the
-read-data pins of every bank, which fakeram7 has on its west edge, face a channel of 18 um on
-that side and the middle band between the rows. A column holds the two banks whose read data
-meet in one gate of a line multiplexer. From west to east the columns hold banks 4 and 6, 5 and
-7, 1 and 3, and 0 and 2, and the last two pairs, whose gates also take a patch RAM's read data,
-stand next to the patch column. The macro script finds the pairs in the netlist. With banks 0
-to 3 in a row along the south edge, each of those gates had inputs two columns apart, and 1,024
-read-data wires crossed the band's busiest column. Each line multiplexer is a chain of two
-gates per bit. The gate of the eastern pair (with the patch RAM) stands in the band at its
-column, and only its output runs west. The gate of the western pair is the last of the chain
-and feeds the line register, so it sits beside the line registers in the middle of the band,
-and the read data of banks 4 to 7 still run about 50 to 100 um east to it. These wires are the
-largest group of nets in the global router's remaining overflow. The middle band holds the
-next-address unit, the bank multiplexers and the line registers. The two patch RAMs close the
-rows at the east end, with steering and the output registers between them against the east edge.
+Data flows west to east. The entry PLA with its overrides and the AXI logic sit in the west
+part of the middle band and the southwest corner, while the queue, whose fields steering
+substitutes, spreads along the band toward the east. The eight banks stand in four columns of
+two, the lower-numbered bank of each pair on the south edge (mirrored, MX) and the other on the
+north edge (R0), so that the read-data pins of every bank, which fakeram7 has on its west edge,
+face the middle band between the rows and a channel on the west side of the column.
+
+The columns follow the two line multiplexers. Line L is in bank L[2:0], and patch line P in
+patch RAM P[0], so the even line takes banks 0, 2, 4 and 6 and patch RAM 0, and the odd line
+the other five. Synthesis builds each line multiplexer as a chain of two gates per bit. The
+first takes a pair of banks and a patch RAM (banks 0 and 2 with patch RAM 0, banks 1 and 3
+with patch RAM 1), the second takes the other pair, and the line register stands beside the
+second. A column holds one pair, and each line's macros stand together. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Macros
+     - Orientation
+     - Pin side
+   * - Patch RAM 1, northwest corner, flush with the west and north core edges
+     - MY
+     - east, into the first channel (30 um)
+   * - Banks 1 (south) and 3 (north)
+     - MX, R0
+     - west, into the first channel
+   * - Banks 5 and 7
+     - MX, R0
+     - west, channel of 18 um
+   * - Banks 4 and 6
+     - MX, R0
+     - west, channel of 18 um
+   * - Banks 0 and 2
+     - MX, R0
+     - west, channel of 18 um
+   * - Patch RAM 0, east end of the south row
+     - MX
+     - west, channel of 18 um
+
+Every macro has a halo of 2 um, and the first channel takes the width that the other columns
+leave. The macro script finds the pairs in the netlist (two banks pair when their ``rd_out[0]``
+pins drive a common cell) and stops if a pair or its patch RAM breaks the line rule. In the
+signed-off base the odd line registers spread over x = 106 to 224 um (mean 136 um) and the even
+ones over x = 199 to 225 um. Over the column of banks 0 and 2, 768 read-data bits still cross,
+because both lines run east to steering and patch RAM 0's read data run west to their gate. With
+both patch RAMs at the east end, as the first floorplan had them, 1,024 bits crossed there and
+the 512 of banks 4 and 6 also crossed the two middle columns. Global routing after the repairs
+then overflowed by 784 tracks, against 247 now (``runs/2026-12-21-west-patch-ram.rst``).
+
+The middle band holds the next-address unit, the bank multiplexers and the line registers.
+Steering and the output registers stand at the east end, north of patch RAM 0 and against the
+east edge.
 
 The outline is sized so that the standard cells, counted as scan flops, and the macros fill 48%
 of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis gives
@@ -165,16 +201,17 @@ of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis 
 (3,651 + 25,456) / 0.48 = 60,640 um\ :sup:`2`, or 301.6 by 201.2 um. The macros take 88% of
 what is placed, so the outline follows them and changes little with the logic.
 
-Pins are placed by interface: decode on the west edge, allocation on the east edge, the
-back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west part, clocks and
-resets in the middle and ``be_flush`` at the east end, near the output registers that it
-clears), and scan on the north edge.
+Pins are placed by interface: decode on the west edge below patch RAM 1, allocation on the
+east edge, the back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west
+part, clocks and resets in the middle and ``be_flush`` at the east end, near the output
+registers that it clears), and scan on the north edge.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, onto their M4
 pins, and M6 only every 10.8 um, since over the macros it is the only horizontal signal layer)
 and wide M8 and M9 straps, joined by via stacks through M7 with no M7 straps. One M7 track in
 three is taken from the router for the core's wiring over the block, and the grid's M7 landing
-pads stay off those tracks. Signals use M2 to M7.
+pads stay off those tracks. Signals use M2 to M7. The M8 and M9 straps stand every 10.8 um
+over the whole core, so they cross every macro, patch RAM 1 in its corner included.
 
 Scan
 ----
@@ -182,7 +219,12 @@ Scan
 Every flop but the four of the reset synchronizers becomes a scan flop after the floorplan.
 Eight chains are stitched by location after the first global placement, none of them mixing
 ``core_clk`` and ``axi_clk``, and ``scan_en`` is buffered as a tree. ASAP7's scan flop has
-only an inverted output, so the chains invert from stage to stage.
+only an inverted output, so the chains invert from stage to stage. No chain may end on a
+synchronizer's first stage, where ``scan_out`` would load it. The stitch script moves such a flop
+back along its chain and finds it by its register name (``first_stage`` in the synchronizer
+wrappers) or by a data cone that starts at a flop of the other clock within three cells.
+Synthesis merges the scan-mode bypass of the reset synchronizers into the data logic, so the
+cone alone misses the two that take the other domain's reset.
 
 Budgets
 -------

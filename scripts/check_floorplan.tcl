@@ -50,7 +50,8 @@ set utilization [expr {100 * $area / ($core_width * $core_height)}]
 check {$aspect > 1.4 && $aspect < 1.6} [format "outline %.1f x %.1f um, aspect %.2f (3:2)" $core_width $core_height $aspect]
 check {$utilization >= 46 && $utilization <= 51} [format "utilization %.1f%% (48%% at the floorplan)" $utilization]
 
-# Macros: banks in rows on the south (MX) and north (R0) edges, patch RAMs at the east end
+# Macros: banks in rows on the south (MX) and north (R0) edges, patch RAM 0 at the east end of
+# the south row, patch RAM 1 in the northwest corner facing east (MY)
 set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; set inst }]
 set patches [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue; set inst }]
 check {[llength $banks] == 8 && [llength $patches] == 2} "8 store banks and 2 patch RAMs"
@@ -58,31 +59,54 @@ set flush [expr {round(0.1 * $dbu)}]
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
+    set faces_east [expr {[$inst getOrient] eq "MY"}]
     if {[$box yMin] - [$core yMin] <= $flush} {
         check {[$inst getOrient] eq "MX"} "$name on the south edge, mirrored (MX)"
     } elseif {[$core yMax] - [$box yMax] <= $flush} {
-        check {[$inst getOrient] eq "R0"} "$name on the north edge, upright (R0)"
+        if {$faces_east} {
+            check {[$box xMin] - [$core xMin] <= $flush} "$name on the north edge facing east (MY), flush with the west edge"
+        } else {
+            check {[$inst getOrient] eq "R0"} "$name on the north edge, upright (R0)"
+        }
     } else {
         check 0 "$name flush with the south or north core edge"
     }
     set halo [$inst getHalo]
     check {$halo ne "NULL" && [$halo xMin] >= 2 * $dbu - 1} "$name has a halo of 2 um"
-    set channel_x0 [expr {[$box xMin] - round(17.0 * $dbu)}]
+    if {$faces_east} {
+        set channel_x0 [$box xMax]
+        set channel_x1 [expr {[$box xMax] + round(17.0 * $dbu)}]
+        set side east
+    } else {
+        set channel_x0 [expr {[$box xMin] - round(17.0 * $dbu)}]
+        set channel_x1 [$box xMin]
+        set side west
+    }
     set blocked 0
     foreach other $macros {
         set other_box [$other getBBox]
-        if {$other ne $inst && [$other_box xMax] > $channel_x0 && [$other_box xMin] < [$box xMin] &&
+        if {$other ne $inst && [$other_box xMax] > $channel_x0 && [$other_box xMin] < $channel_x1 &&
             [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
             set blocked 1
         }
     }
-    check {!$blocked && $channel_x0 >= [$core xMin]} "$name has a free channel of 17 um or more on its west (pin) side"
+    check {!$blocked && $channel_x0 >= [$core xMin] && $channel_x1 <= [$core xMax]} \
+        "$name has a free channel of 17 um or more on its $side (pin) side"
 }
 set east_bank [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]]
-foreach inst $patches {
+set west_bank [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]]
+set east_patches [lmap inst $patches {
     set box [$inst getBBox]
-    check {[$box xMin] > $east_bank && [$core xMax] - [$box xMax] <= $flush} "[$inst getName] closes its row at the east edge"
-}
+    if {!([$box xMin] > $east_bank && [$core xMax] - [$box xMax] <= $flush)} continue
+    set inst
+}]
+set west_patches [lmap inst $patches {
+    set box [$inst getBBox]
+    if {!([$box xMax] < $west_bank && [$box xMin] - [$core xMin] <= $flush && [$inst getOrient] eq "MY")} continue
+    set inst
+}]
+check {[llength $east_patches] == 1 && [llength $west_patches] == 1} \
+    "one patch RAM closes a row at the east edge and one stands in the northwest corner"
 
 # Keep-outs: no cell inside a macro or its halo once legalized. Global placement leaves some
 # cells there, so a copy in memory is legalized first.
@@ -116,7 +140,7 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-check {$soft >= 10} "soft blockages in the ten macro channels ($soft)"
+check {$soft >= 9} "soft blockages in the nine macro channel halves ($soft)"
 
 # Pins by interface and edge
 proc pin_spot {name} {
@@ -349,6 +373,13 @@ proc first_stage {inst} {
     return 0
 }
 
+# The synchronizer wrappers name their first register first_stage, and synthesis keeps register
+# names. Their data pins come through logic that merges the scan-mode bypass, so the cone
+# alone does not tell a reset synchronizer's first stage.
+proc named_first_stage {inst} {
+    string match {*.first_stage*} [$inst getName]
+}
+
 set scan_flops [lmap inst $cells { if {![string match SDF* [[$inst getMaster] getName]]} continue; set inst }]
 set plain_flops [lmap inst $cells { if {![regexp {^DFF} [[$inst getMaster] getName]]} continue; set inst }]
 set chained 0
@@ -395,7 +426,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[lindex $domains 0] ne [expr {$chain < 7 ? "core_clk" : "axi_clk"}]} {
         lappend wrong_clock $chain
     }
-    if {[first_stage $last]} {
+    if {[first_stage $last] || [named_first_stage $last]} {
         lappend sync_ends $chain
     }
 }

@@ -36,7 +36,7 @@ foreach inst $macros {
     if {$x % $grid || $y % $grid} {
         fail "$name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni {R0 MX}} {
+    if {[$inst getOrient] ni {R0 MX MY}} {
         fail "$name has orientation [$inst getOrient]"
     }
     foreach other $macros {

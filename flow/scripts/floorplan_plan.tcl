@@ -23,18 +23,23 @@ proc plan_core_box {} {
     lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }
 }
 
-# Left edge of each macro column, west to east: four bank columns and the patch column.
-# Every column has its channel on the west side, and the patch column ends at the east core edge.
+# Channels of the macro columns, west to east: four bank columns and the patch column at the
+# east end. Each bank column has its channel on the west side. Patch RAM 1 stands in the
+# northwest corner facing east, so the first channel starts at its east edge and takes the room
+# that the other channels leave.
 proc plan_columns {core_box} {
     lassign $core_box x0 y0 x1 y1
     lassign [plan_master_size $::plan(bank_master)] width
+    lassign [plan_master_size $::plan(patch_master)] patch_width
     set pitch [expr {$::plan(channel) + $width}]
-    set west [expr {$x1 - 5 * $pitch}]
-    set columns {}
-    for {set column 0} {$column < 5} {incr column} {
-        set channel_x [expr {$west + $column * $pitch}]
+    set east_patch_x [expr {$x1 - $patch_width}]
+    set first_bank_x [expr {$east_patch_x - $::plan(channel) - 3 * $pitch - $width}]
+    set columns [list [list [expr {$x0 + $patch_width}] $first_bank_x]]
+    for {set column 1} {$column < 4} {incr column} {
+        set channel_x [expr {$first_bank_x + $width + ($column - 1) * $pitch}]
         lappend columns [list $channel_x [expr {$channel_x + $::plan(channel)}]]
     }
+    lappend columns [list [expr {$east_patch_x - $::plan(channel)}] $east_patch_x]
     return $columns
 }
 

@@ -40,8 +40,9 @@ set height [expr {$row_height * round($width / $::plan(aspect) / $row_height)}]
 
 # The macro rows need their channels and a middle band.
 lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-if {$width < 5 * ($bank_width + $::plan(channel))} {
-    error "floorplan: $width um is too narrow for five macro columns"
+lassign [plan_master_size $::plan(patch_master)] patch_width
+if {$width < 4 * $bank_width + 2 * $patch_width + 5 * $::plan(channel)} {
+    error "floorplan: $width um is too narrow for the four bank columns, two patch RAMs and five channels"
 }
 if {$height - 2 * $bank_height < $::plan(min_band)} {
     error "floorplan: $height um leaves no middle band between the bank rows"

@@ -54,15 +54,17 @@ proc spread_pins {names edge from to} {
     }
 }
 
-# Decode, west edge
-spread_pins [port_list {dec_valid dec_ready dec_packet*}] west [expr {0.05 * $::die_y1}] [expr {0.95 * $::die_y1}]
+# Decode, west edge below patch RAM 1 in the northwest corner
+lassign [plan_master_size $::plan(patch_master)] patch_width patch_height
+set decode_top [expr {[lindex $core_box 3] - $patch_height - 6.0}]
+spread_pins [port_list {dec_valid dec_ready dec_packet*}] west [expr {0.05 * $::die_y1}] $decode_top
 
 # Allocation, east edge
 spread_pins [port_list {alloc_credit* alloc_valid* alloc_uop*}] east [expr {0.05 * $::die_y1}] [expr {0.95 * $::die_y1}]
 
 # AXI4-Lite, west part of the south edge under the AXI logic
 spread_pins [port_list {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}] south \
-    [expr {0.02 * $::die_x1}] [lindex $columns 0 0]
+    [expr {0.02 * $::die_x1}] [expr {[lindex $columns 0 0] - 2.0}]
 
 # Clocks and resets under the middle channel
 lassign [lindex $columns 2] channel_x0 channel_x1
