@@ -72,6 +72,13 @@ proc first_stage {inst domain} {
     return 0
 }
 
+# The synchronizer wrappers name their first register first_stage, and synthesis keeps register
+# names. Their data pins come through logic that merges the scan-mode bypass, so the cone
+# alone does not tell a reset synchronizer's first stage.
+proc named_first_stage {inst} {
+    string match {*.first_stage*} [$inst getName]
+}
+
 set domains [dict create core_clk {} axi_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -147,7 +154,8 @@ foreach chain $chains domain [concat [lrepeat [expr {$chain_count - 1}] core_clk
     }
     # No chain may end on a synchronizer's first stage.
     set last [expr {[llength $flops] - 1}]
-    for {set k $last} {$k >= 0 && [first_stage [lindex $flops $k] $domain]} {incr k -1} {}
+    for {set k $last} {$k >= 0 && ([first_stage [lindex $flops $k] $domain] ||
+                                    [named_first_stage [lindex $flops $k]])} {incr k -1} {}
     if {$k < 0} {
         error "scan: chain $chain_index holds only synchronizer stages"
     }
