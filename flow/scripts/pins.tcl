@@ -59,8 +59,10 @@ lassign [plan_master_size $::plan(patch_master)] patch_width patch_height
 set decode_top [expr {[lindex $core_box 3] - $patch_height - 6.0}]
 spread_pins [port_list {dec_valid dec_ready dec_packet*}] west [expr {0.05 * $::die_y1}] $decode_top
 
-# Allocation, east edge
-spread_pins [port_list {alloc_credit* alloc_valid* alloc_uop*}] east [expr {0.05 * $::die_y1}] [expr {0.95 * $::die_y1}]
+# Allocation, east edge above patch RAM 0 in the southeast corner, so that every output register
+# can stand beside its pin
+set allocation_bottom [expr {[lindex $core_box 1] + $patch_height + 4.0}]
+spread_pins [port_list {alloc_credit* alloc_valid* alloc_uop*}] east $allocation_bottom [expr {0.95 * $::die_y1}]
 
 # AXI4-Lite, west part of the south edge under the AXI logic
 spread_pins [port_list {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}] south \
