@@ -129,6 +129,10 @@ proc overlaps {x0 y0 x1 y1 boxes} {
     return {}
 }
 
+proc inside_core {x0 y0 x1 y1} {
+    expr {$x0 >= [$::core xMin] && $y0 >= [$::core yMin] && $x1 <= [$::core xMax] && $y1 <= [$::core yMax]}
+}
+
 set site_width 0
 set row_height 0
 foreach row [$block getRows] {
@@ -189,7 +193,8 @@ foreach inst [lsort [array names owners]] {
             if {$best ne "" && $cost >= $best_cost} break
             lassign [spot $edge $px $py $w $h $slot] lx ly
             set box [list $lx $ly [expr {$lx + $w}] [expr {$ly + $h}]]
-            if {[llength [overlaps {*}$box $hard_boxes]] || [llength [overlaps {*}$box $placed_boxes]]} {
+            if {![inside_core {*}$box] || [llength [overlaps {*}$box $hard_boxes]]
+                || [llength [overlaps {*}$box $placed_boxes]]} {
                 continue
             }
             set best [list $lx $ly $box]
