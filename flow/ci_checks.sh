@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks on the placed design: constraints in every mode, macros and supplies, early route.
+# Checks on the placed design: constraints in every mode, macros and supplies, port registers
+# beside their pins, early route.
 # Usage: ci_checks.sh PLACED_ODB REPORT_DIR
 set -u
 
@@ -35,6 +36,15 @@ if ! ODB=$odb "$PNR_EXE" -no_init -exit "$here/scripts/check_physical.tcl" > "$l
     echo "FAIL: macros or supplies (see $log)"
     grep -E "^(FAIL|Error|\[ERROR)" "$log" | head -20
     failed=1
+fi
+
+log=$reports/port_registers.log
+if ! ODB=$odb OUT=$reports/port_registers.txt "$PNR_EXE" -no_init -exit "$here/scripts/check_port_registers.tcl" > "$log" 2>&1; then
+    echo "FAIL: port registers beside their pins (see $log)"
+    grep -E "^(FAIL|Error|\[ERROR)" "$log" | head -20
+    failed=1
+else
+    grep -E "^pass" "$log"
 fi
 
 # Early global route, against 2% of gcells over capacity in each direction, which the placement
