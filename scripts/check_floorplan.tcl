@@ -338,7 +338,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
                 set out [$inst findITerm Y]
                 if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] }
             }

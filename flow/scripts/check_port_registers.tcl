@@ -70,7 +70,7 @@ proc macro_detour {px py} {
 
 # Buffers, inverters and hold cells are passed freely; other logic counts against the three cells.
 proc is_repeater {master} {
-    regexp {^(BUF|INV|HB)} [$master getName]
+    regexp {^(BUF|INV|CKINV|HB)} [$master getName]
 }
 
 proc is_register {master} {
