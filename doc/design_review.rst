@@ -131,16 +131,17 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - moderate
      - The count in the specification is corrected. Facing banks 0 and 2 east into a channel
        shared with patch RAM 0 was not taken, because the gate of banks 4 and 6 stays last in
-       the netlist's chain and its input would still run west. The routed base has 3 tracks of
-       overflow there
-     - ``runs/2026-12-21-west-patch-ram.rst`` (overflow map)
+       the netlist's chain and its input would still run west. In the signed-off base the
+       global route leaves 25 tracks over that column above the derated capacity, on edges
+       with free tracks
+     - ``runs/2026-12-21-floorplan-revision.rst`` (congestion report of run 3)
    * - F2
      - The first channel carries the pins of patch RAM 1 and of banks 1 and 3 in 30 um, 35 wires
        an um against 29 in the 18 um channels, and the row has no room to widen it
      - moderate
-     - None. The routed base has 4 tracks of overflow in the first channel and the channels
-       route clean
-     - ``runs/2026-12-21-west-patch-ram.rst``
+     - None. In the signed-off base the global route leaves 1 track in the first channel
+       above the derated capacity, and the channels route clean
+     - ``runs/2026-12-21-floorplan-revision.rst`` (run 3)
    * - F3
      - ASAP7's M7 runs north to south, while the core's decode-to-rename wiring over the block
        presumably runs west to east, so the reserved tracks may not serve it

@@ -51,7 +51,7 @@ Timing views
 
 ``make views`` writes the hand-off views: a Liberty timing model and a SPEF for each of the
 slow, typical and fast corners, each from a session of its own, the abstract LEF, the netlist
-and the SDC of each mode. The block leaves about 11 ps of hold at the fast corner and 30 ps in
+and the SDC of each mode. The block leaves about 12 ps of hold at the fast corner and 25 ps in
 scan shift at the slow corner, so flat timing at the level above, which usually reads a few
 picoseconds less hold than the block alone, should still close without repair inside it.
 
@@ -65,3 +65,9 @@ allocation in the east would need another layer or a route around the block, whi
 floorplan must settle. M8 and M9 carry power. The block is fed at its M9 pins.
 The static drop limit of 2% per rail is the block's own share; the level above must budget its
 own drop on top of it, since the drops add.
+
+Every port's own register stands within about 8 um of its pin, so the wire inside the block on
+each port path is short and the timing model's port arcs change little between layouts. The
+exceptions are the flush register, 33 um from its pin, which lies under patch RAM 0, and the
+write error flag behind the four write strobes, about 21 um from their pins. Decode pins stand
+on the west edge below patch RAM 1, allocation pins on the east edge above patch RAM 0.

@@ -184,12 +184,14 @@ second. A column holds one pair, and each line's macros stand together. From wes
 Every macro has a halo of 2 um, and the first channel takes the width that the other columns
 leave. The macro script finds the pairs in the netlist (two banks pair when their ``rd_out[0]``
 pins drive a common cell) and stops if a pair or its patch RAM breaks the line rule. In the
-signed-off base the odd line registers spread over x = 106 to 224 um (mean 136 um) and the even
-ones over x = 199 to 225 um. Over the column of banks 0 and 2, 768 read-data bits still cross,
+signed-off base the odd line registers stand between x = 108 and 226 um (median 121 um) and the
+even ones between x = 113 and 234 um (median 227 um). Over the column of banks 0 and 2, 768 read-data bits still cross,
 because both lines run east to steering and patch RAM 0's read data run west to their gate. With
 both patch RAMs at the east end, as the first floorplan had them, 1,024 bits crossed there and
 the 512 of banks 4 and 6 also crossed the two middle columns. Global routing after the repairs
-then overflowed by 784 tracks, against 247 now (``runs/2026-12-21-west-patch-ram.rst``).
+then overflowed the derated capacity by 784 tracks; with this floorplan it overflowed by 183
+tracks, and by 576 once the port registers stood beside their pins (below), all on edges with
+free tracks (``runs/2026-12-21-west-patch-ram.rst``, ``runs/2026-12-21-floorplan-revision.rst``).
 
 The middle band holds the next-address unit, the bank multiplexers and the line registers.
 Steering and the output registers stand at the east end, north of patch RAM 0 and against the
@@ -202,9 +204,20 @@ of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis 
 what is placed, so the outline follows them and changes little with the logic.
 
 Pins are placed by interface: decode on the west edge below patch RAM 1, allocation on the
-east edge, the back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west
+east edge above patch RAM 0, the back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west
 part, clocks and resets in the middle and ``be_flush`` at the east end, near the output
 registers that it clears), and scan on the north edge.
+
+Every port's own register stands beside its pin, as the port rule requires. Before the first
+global placement the flow finds, for each data port, the register that the port reaches through
+the fewest cells (at most two) when no other port reaches it as directly, sets it beside its pin
+and holds it there through global placement; legalization then moves it a little like any other
+cell. Left to itself the placer had pulled the decode packet's input register up to 283 um east,
+to the queue entries that it feeds. The flush register cannot stand at its pin, which lies under
+patch RAM 0: it stands west of the macro, 33 um from the pin. The four write strobes share one
+register, the write error flag, which they reach through three cells of the synthesized netlist,
+so the flow leaves it to the placer; it stands about 21 um from their pins. The floorplan's own check (``flow/scripts/check_port_registers.tcl``) holds every port
+register within 10 um of its pin, or of the nearest point clear of a macro at the pin.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, onto their M4
 pins, and M6 only every 10.8 um, since over the macros it is the only horizontal signal layer)
@@ -275,14 +288,14 @@ the shift paths is repaired with the rest. The SRAM inputs get 10 ps more, as 18
 uncertainty at the macro clock pins in the flow's constraints alone, because sign-off's
 extraction makes the long SRAM clock branches slower at the fast corner than the flow's does.
 ``make hold-gap`` compares the two pin by pin after a sign-off run. On the signed-off base,
-sign-off read endpoints under 30 ps at most 5.5 ps below the flow, and SRAM inputs at most
-11.3 ps below (8.7 ps on those under 60 ps).
+sign-off read endpoints under 30 ps at most 5.8 ps below the flow, and SRAM inputs at most
+15.3 ps below (8.3 ps on those under 60 ps, and those more than 10 ps below keep 106 ps).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0473905, with ``PATCH_SLOTS`` at 48. At freeze the synthesized
-netlist has 23,052 cells, and the signed-off base has 31,077 placed cells (4,351 um\ :sup:`2`)
+netlist had 23,052 cells, and the base signed off then had 31,077 placed cells (4,351 um\ :sup:`2`)
 on a die of 305.9 by 205.5 um with a core of 301.6 by 201.2 um, at 48.9% utilization with the
 macros and taps. Later RTL changes need a reason from a report, a review or a failing test, and
 after base sign-off they come only as ECO patches in ``eco/``.

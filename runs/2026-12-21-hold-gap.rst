@@ -40,6 +40,30 @@ The measurement covers one layout. The 10 ps extra on the SRAM inputs covers eve
 whose slack is within 80 ps of the limit on this layout, but not the largest gap seen
 (11.3 ps), and a later layout can differ.
 
+On the revised floorplan
+------------------------
+
+The same measurement on the base of commit 4c2622c, with patch RAM 1 at the northwest corner
+and the port registers beside their pins, after its whole sign-off run:
+
+.. code-block:: text
+
+   SRAM inputs: 2656 pins
+     flow minus sign-off: least -13.5 ps, median 1.8 ps, 95th percentile 6.9 ps, most 15.3 ps
+     least sign-off slack 34.9 ps at u_store.g_bank[1].u_bank.u_macro/wd_in[62] (flow 38.1 ps)
+     no pin under 30 ps at sign-off
+   other endpoints: 8981 pins
+     flow minus sign-off: least -34.5 ps, median 1.2 ps, 95th percentile 6.9 ps, most 15.2 ps
+     least sign-off slack 11.6 ps at u_decq.g_entry[0].packet_q[68]$_DFF_P_/SI (flow 11.9 ps)
+     2543 pins under 30 ps at sign-off, largest gap among them 5.8 ps at u_decq.g_entry[1].address_q[13]$_DFF_P_/SI
+
+Of the SRAM inputs, 18 read more than 10 ps lower at sign-off, by at most 15.3 ps, and all 18
+keep 106 ps or more there; among the 88 under 60 ps at sign-off the gap is at most 8.3 ps.
+Among the other endpoints under 30 ps it is at most 5.8 ps; the 100 other endpoints whose gap
+exceeds 10 ps either way keep 62 ps or more. The conclusion stands on both layouts: the flow's
+margins leave about 10 ps at sign-off where slack is small, and the largest gaps fall on pins
+with slack to spare.
+
 Seen to fail
 ------------
 

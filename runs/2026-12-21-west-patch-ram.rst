@@ -74,3 +74,6 @@ Not adopted. The plan's floorplan puts both patch RAMs at the east end, and movi
 it, which calls for a review of the change and a whole new sign-off. Since the trial still
 leaves overflow, the open item would stay open. It is the best lever found for the overflow and
 for wire length, and a candidate for the next revision of the floorplan.
+
+The floorplan was later adopted after a review of the change, with the port registers moved
+beside their pins, and signed off (``runs/2026-12-21-floorplan-revision.rst``).

@@ -184,6 +184,51 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - not kept
      - ``2026-12-21-west-patch-ram.rst``
+   * - Patch RAM 1 at the northwest corner (e2180fa)
+     - GDS, whole sign-off: FAIL (crossings)
+     - +147.6 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - not kept
+     - 0
+     - not kept
+     - ``2026-12-21-floorplan-revision.rst``
+   * - No chain ends on a named first stage (dc4f5bb)
+     - GDS, whole sign-off: PASS
+     - +110.6 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 202
+     - 0
+     - 4,281
+     - ``2026-12-21-floorplan-revision.rst``
+   * - Registers of the inputs beside their pins, 4 threads (not adopted)
+     - GDS
+     - +85.4 / +41.0
+     - 0
+     - +13.3
+     - 904
+     - 0
+     - not kept
+     - ``2026-12-21-floorplan-revision.rst``
+   * - Every port's register beside its pin (d5fb0b1, replaced)
+     - GDS
+     - +110.4
+     - 0
+     - +11.0
+     - not kept
+     - 0
+     - not kept
+     - ``2026-12-21-floorplan-revision.rst``
+   * - Port registers inside the core (199d190, checked at 4c2622c)
+     - GDS, whole sign-off: PASS
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 614
+     - 0
+     - 4,400
+     - ``2026-12-21-floorplan-revision.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
@@ -191,8 +236,8 @@ taps. Records of the runs that decided something are beside this file.
      - see ``eco.rst``
      -
      - 0
-     - 4,351
+     - 4,400
      - ``eco.rst``
 
-The die is 62,855 um\ :sup:`2` and the core 60,665 um\ :sup:`2` in every run, at 49%
-utilization with macros and taps.
+The die is 62,855 um\ :sup:`2` and the core 60,665 um\ :sup:`2` in every run, at 49% to
+50% utilization with macros and taps.

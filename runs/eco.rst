@@ -32,9 +32,9 @@ equal to the frozen netlist of the start, register by register and with the scan
 Rounds on the final base
 ------------------------
 
-Run: ``make eco`` on the routed base with the SRAM clock branches trimmed after detailed
-routing (commit 055b3c9), then ``signoff run signoff/useq_eco.toml --record -j 7``, 43 minutes
-alongside the base's own run.
+Run: ``make eco`` on the routed base of the revised floorplan, with patch RAM 1 at the northwest
+corner and the port registers beside their pins (commit 4c2622c), then ``signoff run
+signoff/useq_eco.toml --record -j 7`` alongside the base's own run, 41 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -47,34 +47,55 @@ alongside the base's own run.
      - Cells touched
      - SLVT share
    * - 0 (round's own extraction of the base)
-     - +18.6, 0
-     - +235.3, 0
-     - +28.8, 0
-     - +12.1, 0
+     - +38.0, 0
+     - +231.1, 0
+     - +26.7, 0
+     - +11.9, 0
      - 0
-     - 8.56%
+     - 12.44%
    * - 1 (round's own extraction)
-     - +18.6, 0
-     - +235.3, 0
-     - +28.8, 0
-     - +12.1, 0
-     - 0 of 31,077
-     - 8.56%
+     - +38.0, 0
+     - +231.1, 0
+     - +26.7, 0
+     - +11.9, 0
+     - 0 of 31,464
+     - 12.44%
    * - 1 (whole sign-off)
-     - +73.8, 0
+     - +74.0, 0
      - met (fast-corner setup is not the limit)
-     - +30.6, 0 (functional and shift)
-     - +11.0, 0 (functional and shift)
+     - +24.9, 0 (functional and shift)
+     - +11.6, 0 (functional and shift)
      - 0 (``eco_touched_pct`` 0.0)
-     - 8.56%
+     - 12.44%
 
 The rounds' figures are those of the round's own extraction after detailed routing, with the
-scan controls left free as in the base flow. The round reads setup 55 ps worse than sign-off.
-Its worst path starts at ``scan_mode``, which it leaves free so that hold repair sees the shift
-paths, while sign-off holds ``scan_mode`` constant in each mode. With the functional
-constraints as written, the same extraction reads +40.3 ps on ``u_steer.alloc_uop[159]``, and
-the remaining 33 ps lie between the flow's extraction and sign-off's, as on the base before the
-banks were paired (``2026-12-21-sram-clock-trim.rst``).
+scan controls left free as in the base flow, and read setup below sign-off for the reasons given
+below for the earlier base.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 212 s
+   PASS  slack        39 of 39 items passed, 488 s
+   PASS  ir           2 of 2 items passed, 1894 s
+   PASS  mutants      2 of 2 items passed, 2426 s
+   PASS  drc          3 of 3 items passed, 2449 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco-equiv`` proved the round's netlist equal to the frozen one (``EQUIVALENT (exit 0)``, register by register), and sign-off's
+own ``equiv`` and ``rtl`` checks passed. The base repairs at the ECO period (``REPAIR_PERIOD_PS``
+= 1066.7 in the flow include) while its committed constraints and sign-off stay at 1,111.1 ps,
+so the round has nothing to repair and leaves every cell as it was. Static drop is 0.79% and
+power 87.4 mW on the workload at 937.5 MHz.
+
+The ECO on the base of commit 055b3c9, before the floorplan revision, was the same: no cell
+touched, setup +73.8 ps and hold +11.0 ps in sign-off, with drop at 0.91% and power 87.1 mW.
+Its round read setup 55 ps worse than sign-off: its worst path started at ``scan_mode``, which
+the round leaves free so that hold repair sees the shift paths, while sign-off holds
+``scan_mode`` constant in each mode. With the functional constraints as written, the same
+extraction read +40.3 ps on ``u_steer.alloc_uop[159]``, and the remaining 33 ps lay between the
+flow's extraction and sign-off's, as on the base before the banks were paired
+(``2026-12-21-sram-clock-trim.rst``). Its sign-off run took 43 minutes:
 
 .. code-block:: text
 
@@ -86,11 +107,9 @@ banks were paired (``2026-12-21-sram-clock-trim.rst``).
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``make eco-equiv`` proved the round's netlist equal to the frozen one (``EQUIVALENT (exit 0)``,
-register by register), and sign-off's own ``equiv`` and ``rtl`` checks passed. The base repairs
-at the ECO period (``REPAIR_PERIOD_PS`` = 1066.7 in the flow include) while its committed
-constraints and sign-off stay at 1,111.1 ps, so the round has nothing to repair and leaves every
-cell as it was. Static drop is 0.91% and power 87.1 mW on the workload at 937.5 MHz.
+The ECO on the base of commit dc4f5bb, with patch RAM 1 moved but the port registers still
+where the placer put them, was the same: no cell touched, setup +66.2 ps at 1,066.7 ps and hold
++6.2 ps in sign-off (``2026-12-21-floorplan-revision.rst``).
 
 The ECO on the first trimmed base (commit 2285a2d) and on the base of commit 6857316, before
 the SRAM clock trim, was the same: no cell
