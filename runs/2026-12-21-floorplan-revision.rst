@@ -191,6 +191,20 @@ clock inverter (``CKINVDCx16``), which the check's chain walk did not take for a
 scan shift simulation of the final netlist and sign-off passed the chain. The walk now takes
 ``CKINV`` cells as well, in the floorplan check and in the port register check.
 
+Trial: the queue in the west region
+-----------------------------------
+
+The plan's first floorplan puts the queue in the west region, while every run above left its
+entries in the east half of the band. A trial on commit fd57fb2 with
+``runs/trials/queue-west.diff`` applied (``git apply``, written by ``git diff`` of the trial's
+working tree; then ``make global-route PNR_THREADS=8``) fenced the 792 entry registers and
+clock gates in an exclusive region of 32 by 30 um at x = 8 um, y = 100 um, beside the decode
+registers. It read +83.2 ps at placement and +47.3 ps at the tree at 1,111.1 ps (run 3: +93.3
+and +123.6 ps), and its global route overflowed by 885 tracks on 824 edges, 648 tracks after
+the repairs (run 3: 648 and 576). The overflow left the centre of the band but gathered at
+x = 200 to 240 um, where the head of the queue now reaches steering. Every run with the port
+registers beside their pins shows that spot, and run 2 did not. Not adopted.
+
 Outcome
 -------
 

@@ -229,6 +229,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,400
      - ``2026-12-21-floorplan-revision.rst``
+   * - Queue entries fenced in the west region (not adopted)
+     - global route
+     - +47.3 / +2.9 at the tree
+     - 0
+     - not timed
+     - 824
+     - not routed
+     - not kept
+     - ``2026-12-21-floorplan-revision.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
