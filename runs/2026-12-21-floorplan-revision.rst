@@ -97,11 +97,16 @@ With the registers beside their pins the input wires are short, and hold at FF i
 5 to 7 ps. The overflow, all of it on edges that still have free tracks, rises about threefold
 and stays in the middle band between x = 120 and 240 um (run 3, from the router's congestion
 report after the repairs: 50 tracks over macros, 25 of them over the column of banks 0 and 2,
-and 1 in the first channel, against 15, 5 and 3 in run 2): the 96 decode bits now run from the
-west edge to the queue entries with a fan-out of eight each, where before one wire ran from each
-pin to a register beside the queue. Setup moves within the scatter seen between runs of one
-floorplan: the runs of commits d5fb0b1 and 199d190, which differ in the place of one register,
-read +47.6 and +123.6 ps at the tree. Run 3 keeps the registers of every port, as the plan asks.
+and 1 in the first channel, against 15, 5 and 3 in run 2). The nets through the congested
+gcells are mostly the line multiplexers': read data from the banks and patch RAMs into the
+first gates, from there to the second gates and on to the line registers. They are 1,162 of
+the 4,019 nets there in run 3, most of them the even line's, and 442 of 1,935 in run 2, most
+of them the odd line's; nets to or from the queue are 101 and 57. How much the multiplexers
+overflow follows where the placer puts the line registers (the even ones at a median x of
+227 um in run 3, 205 um in run 2), so the rise is not shown to come from the port registers
+themselves. Setup moves within the scatter seen between runs of one floorplan: the runs of
+commits d5fb0b1 and 199d190, which differ in the place of one register, read +47.6 and
++123.6 ps at the tree. Run 3 keeps the registers of every port, as the plan asks.
 
 In the first run with every port's register (commit d5fb0b1), the search aside along the south
 edge put the flush register east of patch RAM 0, outside the core, and legalization moved it
@@ -202,8 +207,7 @@ clock gates in an exclusive region of 32 by 30 um at x = 8 um, y = 100 um, besid
 registers. It read +83.2 ps at placement and +47.3 ps at the tree at 1,111.1 ps (run 3: +93.3
 and +123.6 ps), and its global route overflowed by 885 tracks on 824 edges, 648 tracks after
 the repairs (run 3: 648 and 576). The overflow left the centre of the band but gathered at
-x = 200 to 240 um, where the head of the queue now reaches steering. Every run with the port
-registers beside their pins shows that spot, and run 2 did not. Not adopted.
+x = 200 to 240 um, beside the even line's multiplexer. Not adopted.
 
 Outcome
 -------
