@@ -1,7 +1,8 @@
 Floorplan revision: patch RAM 1 at the northwest corner, port registers beside their pins
 ========================================================================================
 
-Runs: the whole flow to GDS and the ECO round at 8 threads (4 for the two trials), each
+Runs: the whole flow to GDS and the ECO round at 8 threads (4 for the inputs-only trial, the
+prototype and commit d5fb0b1, 8 for the queue trial, which stopped at global route), each
 followed, where named, by whole sign-off runs of the base and the ECO
 (``signoff run signoff/useq.toml -j 7 --record`` and the same for ``signoff/useq_eco.toml``).
 The figures of the flow are its own final report; those of sign-off are its report and
@@ -23,9 +24,9 @@ Run 1: commit e2180fa, whole sign-off
 The slack check passed (functional setup at SS +147.6 ps, hold at FF +6.6 ps at
 ``u_nxt.condition_q[2]``), and so did the project's checks that were run on it (clock skew
 27.3 ps, SRAM clock leads 42.8 to 53.9 ps, static drop 0.71% and 0.63%); the verdicts of the
-other sign-off checks were not kept. ``crossings`` failed: chain 7, the ``axi_clk`` chain, now ended on ``u_core_reset_in_axi.first_stage``, the
-first stage of the synchronizer that brings the core reset into the AXI domain, so that
-``scan_out[7]`` loads it. The stitch script found first stages only by a data cone that starts
+other sign-off checks were not kept. ``crossings`` failed: chain 7, the ``axi_clk`` chain, now
+ended on ``u_core_reset_in_axi.first_stage``, the first stage of the synchronizer that brings
+the core reset into the AXI domain, so that ``scan_out[7]`` loads it. The stitch script found first stages only by a data cone that starts
 at a flop of the other clock within three cells, and synthesis had merged the scan-mode bypass
 of the reset synchronizers into their data logic, so the cone did not show it.
 
@@ -57,7 +58,10 @@ Fix and trials
 port's own register (the one that the port reaches through the fewest cells, at most two, when
 no other port reaches it as directly), sets it beside its pin and holds it fixed through global
 placement; ``port_registers_release.tcl`` frees it for legalization. The allocation pins move
-above patch RAM 0, so that every output register has room at the east edge.
+above patch RAM 0, so that every output register has room at the east edge. In the third
+column, placement and tree figures come from a prototype of the script that moved the flush
+register north of patch RAM 0 rather than along the edge, and the final figures from commit
+d5fb0b1; both read 680 tracks after the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +69,7 @@ above patch RAM 0, so that every output register has room at the east edge.
    * - Flow figures
      - Run 2 (dc4f5bb)
      - Inputs' registers only (trial)
-     - Every port's register (d5fb0b1)
+     - Every port's register (prototype, then d5fb0b1)
      - Run 3 (199d190)
    * - Setup at 1,111.1 ps, placement / tree / final
      - +94.2 / +66.8 / +95.9
@@ -104,8 +108,8 @@ the 4,019 nets there in run 3, most of them the even line's, and 442 of 1,935 in
 of them the odd line's; nets to or from the queue are 101 and 57. How much the multiplexers
 overflow follows where the placer puts the line registers (the even ones at a median x of
 227 um in run 3, 205 um in run 2), so the rise is not shown to come from the port registers
-themselves. Setup moves within the scatter seen between runs of one floorplan: the runs of
-commits d5fb0b1 and 199d190, which differ in the place of one register, read +47.6 and
+themselves. Setup moves within the scatter seen between runs of one floorplan: the prototype
+and the run of commit 199d190, which differ in the place of the flush register, read +47.6 and
 +123.6 ps at the tree. Run 3 keeps the registers of every port, as the plan asks.
 
 In the first run with every port's register (commit d5fb0b1), the search aside along the south
@@ -180,8 +184,9 @@ at 7 threads each. The ECO round touched no cell (``runs/eco.rst``).
 
 The worst setup path is now ``u_csr.u_core.wait_q`` to ``u_csr.u_core.address_q[13]`` and the
 worst hold endpoint the scan input of ``u_decq.g_entry[0].packet_q[68]``. Clock skew over all
-``core_clk`` registers rose from 30.7 to 45.9 ps, since the port registers at the edges lie far
-from the tree's centre; the port registers stay within 21 ps of their mean, against 30 ps.
+``core_clk`` registers rose from 30.7 to 45.9 ps, probably because the port registers at the
+edges lie far from the tree's centre (not traced); the port registers stay within 21 ps of their
+mean, against 30 ps.
 
 The project's own checks all pass on this layout (``make project-checks eco-equiv
 eco-vt-check``): scan shift through 8 chains and 4,402 flops, the four-state run, SLVT 12.45%,
