@@ -131,12 +131,13 @@ the placement estimate, which misses the routed arrival by up to about 30 ps on 
 branches from the tree's root. After detailed routing, the flow therefore extracts the routes
 and trims every branch that leads its registers by less than 40 or more than 60 ps. The head
 changes only its threshold voltage, which keeps its footprint and the tree's wires, and the
-tail changes its size or threshold voltage and is routed again. The tail stays at BUFx3 or
-larger, which holds the slew at the macro's 25 fF clock pin to about 100 ps at the slow corner,
-and the branch stays RVT, like the tree, unless another threshold voltage brings the lead at
-least 2 ps closer to 50 ps. Because this comes after the
-last hold repair, the stage then times hold on the SRAM inputs at the fast corner and stops the
-flow if any input misses. The clock check holds every lead within 30 to 70 ps.
+tail changes its size or threshold voltage and is routed again. The tail stays at BUFx4f or
+larger, which holds the slew at the macro's 25 fF clock pin under 50 ps at the typical corner
+(under 80 ps at the slow one), within the 60 ps that the registers get. The branch stays RVT,
+like the tree, unless another threshold voltage brings the lead at least 2 ps closer to 50 ps.
+Because this comes after the last hold repair, the stage then times hold on the SRAM inputs at
+the fast corner and stops the flow if any input misses. The clock check holds every lead within
+30 to 70 ps and the slew at every SRAM clock pin to 60 ps at the typical corner.
 
 Floorplan
 ---------

@@ -1,19 +1,18 @@
 # Clock tree figures of a placed or routed database, and their limits
-# Environment: ODB, SLOW_LIBS, FAST_LIBS, SDC, PLATFORM_DIR, SPEF (optional), REPORT
+# Environment: ODB, SLOW_LIBS, FAST_LIBS, TYPICAL_LIBS, SDC, PLATFORM_DIR, SPEF (optional), REPORT
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+define_corners slow fast typical
+foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    foreach corner {slow fast} {
+    foreach corner {slow fast typical} {
         read_spef -corner $corner $::env(SPEF)
     }
 } else {
@@ -141,6 +140,23 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
         $name $macro_clock [llength $drivers] [mean $drivers] $lead $buffers]
     if {$lead < $lead_min || $lead > $lead_max} {
         fail [format "%s clock leads its input registers by %.1f ps, outside %.0f to %.0f ps" $name $lead $lead_min $lead_max]
+    }
+}
+
+# Slew at the SRAM clock pins at the typical corner, held to the registers' clock slew limit
+set macro_slew_limit 60.0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
+    set pin [get_pins [get_full_name $macro]/clk]
+    with_output_to_variable text [list report_slews -scenes typical -digits 1 $pin]
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] "\n"] end]]
+    if {[llength $values] != 4} {
+        fail "no slew read at [get_full_name $pin]"
+        continue
+    }
+    set slew [tcl::mathfunc::max {*}$values]
+    note [format "%s: clock pin slew %.1f ps at the typical corner" [get_full_name $macro] $slew]
+    if {$slew > $macro_slew_limit} {
+        fail [format "%s clock pin slew %.1f ps at the typical corner, over %.0f ps" [get_full_name $macro] $slew $macro_slew_limit]
     }
 }
 

@@ -7,9 +7,10 @@
 # tree net that it taps keeps its wires, and only the tails' two nets are routed again. The
 # report lists any tapped tree net whose wire length the router changed.
 
-# The tail drives the macro's 25 fF clock pin, so it is BUFx3 or larger, which keeps the pin's
-# slew near 100 ps at the slow corner (BUFx2 gives about 146 ps). The tree is RVT, so an LVT or
-# SLVT cell in a branch must bring the lead at least 2 ps closer to its target.
+# The tail drives the macro's 25 fF clock pin, so it is BUFx4f or larger, which keeps the pin's
+# slew under 50 ps at the typical corner and under 80 ps at the slow one. BUFx3 gave 63 ps at
+# the typical corner, more than the registers' 60 ps. The tree is RVT, so an LVT or SLVT cell in
+# a branch must bring the lead at least 2 ps closer to its target.
 
 source [file join [file dirname [info script]] sram_clock_arrival.tcl]
 
@@ -83,7 +84,7 @@ proc tap_wires {branches} {
 }
 set taps_before [tap_wires $branches]
 
-set tail_sizes {BUFx3 BUFx4f BUFx6f BUFx8}
+set tail_sizes {BUFx4f BUFx6f BUFx8}
 set vts {R L SL}
 set vt_price 2.0
 
