@@ -238,6 +238,42 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - not kept
      - ``2026-12-21-floorplan-revision.rst``
+   * - SRAM clock tails BUFx4f and larger (0904837)
+     - GDS, whole sign-off: PASS
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 614
+     - 0
+     - 4,400
+     - ``2026-12-21-sram-clock-slew.rst``
+   * - Clock wires estimated as M5 at the tree (no effect)
+     - detailed route, stopped
+     - +123.6 / +79.2 at the tree, as before
+     - 0
+     - as before
+     - 614
+     - not routed
+     - not kept
+     - ``2026-12-21-sram-clock-slew.rst``
+   * - Routed tree evened out after detailed routing (not adopted)
+     - final report
+     - +82.3 / +37.9
+     - 0
+     - +2.1
+     - 614
+     - 0
+     - not kept
+     - ``2026-12-21-sram-clock-slew.rst``
+   * - Global route reserve 0.35, or 0.15 above M3 (not adopted)
+     - global route of the signed-off tree
+     - not timed
+     - not timed
+     - not timed
+     - 6,438; 79
+     - not routed
+     - not kept
+     - ``2026-12-21-global-route-reserve.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
