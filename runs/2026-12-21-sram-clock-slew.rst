@@ -127,6 +127,15 @@ lead is the clock check's, at the slow corner.
      - 51.6
      - 51.6
 
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS useq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS useq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Sign-off of the new layouts gives SIGNOFF PASS for the base (29 checks) and for the ECO (30),
 with every figure that ``runs/signoff.csv`` records unchanged: setup +118.4 ps at 1,111.1 ps,
 +74.0 ps at 1,066.7 ps, hold +11.6 ps at FF, 86.1 mW. The two earlier macros gain hold on
