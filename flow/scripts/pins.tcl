@@ -76,10 +76,8 @@ spread_pins [port_list {core_clk core_rst_n axi_clk axi_rst_n}] south $channel_x
 lassign [lindex $columns 3] channel_x0 channel_x1
 spread_pins [port_list {be_cond*}] south $channel_x0 $channel_x1
 
-# The flush pin sits at the east end, near the output registers that it clears, under the
-# channel west of patch RAM 0, so that its register can stand beside it.
-lassign [lindex $columns 4] channel_x0 channel_x1
-spread_pins [port_list {be_flush}] south [expr {($channel_x0 + $channel_x1) / 2}] $channel_x1
+# The flush pin sits at the east end, near the output registers that it clears.
+spread_pins [port_list {be_flush}] south [expr {0.96 * $::die_x1}] [expr {0.98 * $::die_x1}]
 
 # Scan, north edge
 spread_pins [port_list {scan_en scan_mode scan_in* scan_out*}] north [expr {0.30 * $::die_x1}] [expr {0.70 * $::die_x1}]
