@@ -265,6 +265,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - not kept
      - ``2026-12-21-sram-clock-slew.rst``
+   * - Flush pin under the channel west of patch RAM 0 (dd5d94d, reverted)
+     - GDS, whole sign-off: PASS; floorplan check FAIL
+     - +118.9 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 383
+     - 0
+     - 4,431
+     - ``2026-12-21-flush-pin.rst``
    * - Global route reserve 0.35, or 0.15 above M3 (not adopted)
      - global route of the signed-off tree
      - not timed
