@@ -274,7 +274,7 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,431
      - ``2026-12-21-flush-pin.rst``
-   * - Global route reserve 0.35, or 0.15 above M3 (not adopted)
+   * - Global route reserve 0.35, or 0.15 above M3, 4 threads (not adopted)
      - global route of the signed-off tree
      - not timed
      - not timed
