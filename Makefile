@@ -7,7 +7,8 @@ include tools/equiv.mk
 include mk/ci.mk
 
 SIGNOFF_CONFIG = signoff/useq.toml
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
+SIGNOFF_FLAGS ?=
 
 .PHONY: help signoff picture
 help:
@@ -23,13 +24,17 @@ doc/useq_layout.png: $(FLOW_OUT)/6_final.def $(USEQ_ROOT)/flow/scripts/picture.t
 	    $(DRAW_EXE) -no_init -exit $(USEQ_ROOT)/flow/scripts/picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1
 
 # Sign-off: the base flow to GDS and its views, the ECO rounds on it, the sign-off command on
-# both, then the project's own checks. Every part runs, and the target fails if any failed.
+# both side by side, then the project's own checks. Every part runs, and the target fails if
+# any failed. SIGNOFF_FLAGS=--release asks for the release bars.
 signoff:
 	$(MAKE) gds views
 	$(MAKE) eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/useq_eco.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1 & base=$$!; \
+	signoff run signoff/useq_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 1 build/signoff-base.log build/signoff-eco.log; \
 	$(MAKE) project-checks eco-equiv eco-vt-check || status=1; \
 	exit $$status
 
