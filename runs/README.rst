@@ -283,6 +283,15 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - not kept
      - ``2026-12-21-global-route-reserve.rst``
+   * - Release run from a clean clone of 1a1ec34, base and ECO
+     - GDS, whole sign-off with the release bars: PASS
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 614
+     - 0
+     - 4,400
+     - ``2026-12-21-release.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
