@@ -13,7 +13,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: help signoff picture
 help:
 	@echo "targets: synth floorplan place detail-place cts global-route route final gds views"
-	@echo "         flow-check floorplan-check port-check project-checks picture signoff equiv ci tb tb-four-state"
+	@echo "         flow-check floorplan-check port-check views-check project-checks picture signoff equiv ci tb tb-four-state"
 	@echo "         eco eco-equiv eco-vt-check hold-gap"
 
 # Layout picture for the README, at 0.7 um a pixel to stay small

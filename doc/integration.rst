@@ -51,7 +51,10 @@ Timing views
 
 ``make views`` writes the hand-off views: a Liberty timing model and a SPEF for each of the
 slow, typical and fast corners, each from a session of its own, the abstract LEF, the netlist
-and the SDC of each mode. The block leaves about 12 ps of hold at the fast corner and 25 ps in
+and the SDC of each mode. ``make views-check`` (part of ``make signoff``) reads the three
+Liberty files and fails unless every delay arc, interpolated at common index points, is slower
+at the slow corner than at the typical one and slower there than at the fast one, so that a
+fast view carrying slow delays, which would hide hold misses at the level above, cannot pass. The block leaves about 12 ps of hold at the fast corner and 25 ps in
 scan shift at the slow corner, so flat timing at the level above, which usually reads a few
 picoseconds less hold than the block alone, should still close without repair inside it.
 
