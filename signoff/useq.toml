@@ -88,3 +88,46 @@ reason = "functional mode holds scan_mode at 0, so the synchronous resets come f
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# The project's own checks, each planted with the bad input that it exists to refuse
+[[fault]]
+name = "fast_view_with_slow_delays"
+build = "cp build/useq/views/useq_slow.lib build/useq/views/useq_fast.lib"
+command = "python3 scripts/check_views.py build/useq/views/useq_slow.lib build/useq/views/useq_typical.lib build/useq/views/useq_fast.lib"
+says = "out of the order slow > typical > fast"
+needs = ["build/useq/views/useq_slow.lib", "build/useq/views/useq_typical.lib", "build/useq/views/useq_fast.lib"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/cases/slvt_swap.py build/useq/6_final.def build/useq/swapped.def && mv build/useq/swapped.def build/useq/6_final.def"
+command = "python3 scripts/vt_share.py build/useq/6_final.def"
+says = "SLVT share 100.00% is over 35.0%"
+needs = ["build/useq/6_final.def"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/cases/cut_scan_chain.py build/useq/6_final.v build/useq/cut.v && mv build/useq/cut.v build/useq/6_final.v"
+command = "scripts/scan_shift.sh build/useq/6_final.v build/useq/checks/scan_shift"
+says = "FAIL: scan shift"
+needs = ["build/useq/6_final.v"]
+
+[[fault]]
+name = "south_bank_upright"
+build = "python3 tests/cases/flip_macro.py build/useq/3_3_place_gp.def build/useq/flipped.def && mv build/useq/flipped.def build/useq/3_3_place_gp.def"
+command = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 DEF_FILE=build/useq/3_3_place_gp.def FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: u_store.g_bank"
+needs = ["build/useq/3_3_place_gp.def"]
+
+[[fault]]
+name = "m7_power_pad_on_reserved_track"
+build = "python3 tests/cases/m7_power_pad.py build/useq/3_3_place_gp.def build/useq/padded.def && mv build/useq/padded.def build/useq/3_3_place_gp.def"
+command = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 DEF_FILE=build/useq/3_3_place_gp.def FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: no power shape on or beside a reserved M7 track"
+needs = ["build/useq/3_3_place_gp.def"]
+
+[[fault]]
+name = "port_register_far_from_pin"
+build = "python3 tests/cases/far_port_register.py build/useq/6_final.def build/useq/moved.def && mv build/useq/moved.def build/useq/6_final.def"
+command = "mkdir -p build/useq/checks && PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 DEF_FILE=build/useq/6_final.def OUT=build/useq/checks/port_registers.txt openroad -no_init -exit flow/scripts/check_port_registers.tcl"
+says = "port registers lie more than the allowed distance from their pins"
+needs = ["build/useq/6_final.def"]
