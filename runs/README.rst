@@ -292,6 +292,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,400
      - ``2026-12-21-release.rst``
+   * - Whole sign-off with six planted faults (fe89978), base and ECO, layouts of 0904837
+     - whole sign-off: PASS (base 30 checks, ECO 30)
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - not rerun
+     - 0
+     - 4,400
+     - ``2026-12-21-faults.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
