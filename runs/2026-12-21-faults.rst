@@ -72,7 +72,8 @@ Not covered
 -----------
 
 - The ECO's configuration has no ``[[fault]]`` entry: its own checks are the same Vt script,
-  which the base's entry covers, and the ECO equivalence proof, which no planted fault tests in
-  sign-off.
+  which the base's entry covers, and the ECO equivalence proof. That proof was seen to fail by
+  hand on a round-1 netlist with one gate changed (``tools/README.rst``, Equivalence), but no
+  planted fault tests it in sign-off.
 - The clock check, the static drop estimate and the four-state run have no entry. Their
   failures on bad inputs were shown by hand, in the runs that introduced them.
