@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 help:
 	@echo "targets: synth floorplan place detail-place cts global-route route final gds views"
 	@echo "         flow-check floorplan-check port-check views-check project-checks picture signoff equiv ci tb tb-four-state"
-	@echo "         eco eco-equiv eco-vt-check hold-gap"
+	@echo "         eco eco-equiv eco-equiv-netlist eco-vt-check hold-gap"
 
 # Layout picture for the README, at 0.7 um a pixel to stay small
 picture: doc/useq_layout.png

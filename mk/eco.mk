@@ -18,7 +18,7 @@ ECO_SPEF ?=
 ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 ECO_LAST = $(ECO_OUT)/round$(ECO_ROUNDS)
 
-.PHONY: eco eco-equiv eco-vt-check
+.PHONY: eco eco-equiv eco-equiv-netlist eco-vt-check
 
 # Runs one step and notes its wall time in $(ECO_OUT)/runtime.txt
 define eco_timed
@@ -83,6 +83,14 @@ eco-equiv: $(ECO_OUT)/frozen.v $(ECO_OUT)/useq_eco.gds
 	        $(ECO_EQUIV_SCRIPT) $(ECO_OUT)/round$$round/equiv $(ECO_OUT)/frozen.v \
 	        $(ECO_OUT)/round$$round/useq_eco.v || exit 1; \
 	done
+
+# The same proof for one ECO netlist as it stands (ECO_NETLIST), against the frozen netlist as it
+# stands, remaking neither: for a copy of the project with a planted fault.
+ECO_NETLIST ?= $(ECO_OUT)/round1/useq_eco.v
+
+eco-equiv-netlist:
+	EQUIV_EXE=$(EQUIV_EXE) EQUIV_LIBS='$(ECO_EQUIV_LIBS)' EQUIV_THREADS=$(ECO_EQUIV_THREADS) \
+	    $(ECO_EQUIV_SCRIPT) $(ECO_OUT)/netlist_equiv $(ECO_OUT)/frozen.v $(ECO_NETLIST)
 
 eco-vt-check: $(ECO_OUT)/useq_eco.gds
 	python3 $(USEQ_ROOT)/scripts/vt_share.py $(ECO_OUT)/useq_eco.def

@@ -131,3 +131,9 @@ build = "python3 tests/cases/far_port_register.py build/useq/6_final.def build/u
 command = "mkdir -p build/useq/checks && PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 DEF_FILE=build/useq/6_final.def OUT=build/useq/checks/port_registers.txt openroad -no_init -exit flow/scripts/check_port_registers.tcl"
 says = "port registers lie more than the allowed distance from their pins"
 needs = ["build/useq/6_final.def"]
+
+[[fault]]
+name = "unreset_register_behind_dec_ready"
+patch = "tests/cases/stuck_ready.patch"
+command = "tools/four_state.sh build/useq/checks/four_state"
+says = "unknown control output"

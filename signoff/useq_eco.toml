@@ -108,3 +108,18 @@ reason = "functional mode holds scan_mode at 0, so the synchronous resets come f
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# The ECO's own checks, each planted with the bad input that it exists to refuse
+[[fault]]
+name = "eco_gate_changed"
+build = "python3 tests/cases/and_to_or.py build/eco/round1/useq_eco.v build/eco/changed.v && mv build/eco/changed.v build/eco/round1/useq_eco.v"
+command = "make eco-equiv-netlist"
+says = "FAIL: ECO equivalence"
+needs = ["build/eco/frozen.v", "build/eco/round1/useq_eco.v"]
+
+[[fault]]
+name = "eco_slvt_everywhere"
+build = "python3 tests/cases/slvt_swap.py build/eco/useq_eco.def build/eco/swapped.def && mv build/eco/swapped.def build/eco/useq_eco.def"
+command = "python3 scripts/vt_share.py build/eco/useq_eco.def"
+says = "SLVT share 100.00% is over 35.0%"
+needs = ["build/eco/useq_eco.def"]
