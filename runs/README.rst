@@ -301,6 +301,16 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,400
      - ``2026-12-21-faults.rst``
+   * - Whole sign-off with seven planted faults in the base and two in the ECO (1d01358),
+       layouts of 0904837
+     - whole sign-off: PASS (base 30 checks, ECO 31)
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - not rerun
+     - 0
+     - 4,400
+     - ``2026-12-21-faults.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
