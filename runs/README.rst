@@ -311,6 +311,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,400
      - ``2026-12-21-faults.rst``
+   * - Reset synchronizers kept apart in synthesis (not adopted)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed (23,441 cells)
+     - ``2026-12-21-reset-bypass.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
