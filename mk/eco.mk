@@ -63,7 +63,9 @@ $(ECO_OUT)/useq_eco.gds: $(ECO_LAST)/useq_eco.odb
 	cp $(ECO_LAST)/useq_eco.odb $(ECO_LAST)/useq_eco.def $(ECO_LAST)/useq_eco.v $(ECO_OUT)/
 	cp $(ECO_VARIANT_RESULTS)/6_final.gds $@
 
-eco: $(ECO_OUT)/useq_eco.gds
+# The frozen netlist of the start is part of the stage, so that it stands before sign-off, whose
+# planted fault in the ECO proves a netlist against it.
+eco: $(ECO_OUT)/useq_eco.gds $(ECO_OUT)/frozen.v
 
 # Equivalence of each round's netlist with the frozen netlist of the start, on the slow views
 ECO_EQUIV_SCRIPT = $(TOOLS_DIR)/eco_equiv.sh
