@@ -311,6 +311,24 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,400
      - ``2026-12-21-faults.rst``
+   * - Release run from a clean clone of ecf2683, base and ECO
+     - GDS, whole sign-off with the release bars: base PASS, ECO FAIL (faults)
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - not kept
+     - 0
+     - 4,400
+     - ``2026-12-21-release-faults.rst``
+   * - Release run from a clean clone of 4a607d8, base and ECO
+     - GDS, whole sign-off with the release bars: PASS
+     - +118.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 614
+     - 0
+     - 4,400
+     - ``2026-12-21-release-faults.rst``
    * - Reset synchronizers kept apart in synthesis (not adopted)
      - synthesis
      - not timed
