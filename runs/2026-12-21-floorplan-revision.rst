@@ -1,5 +1,5 @@
 Floorplan revision: patch RAM 1 at the northwest corner, port registers beside their pins
-========================================================================================
+=========================================================================================
 
 Runs: the whole flow to GDS and the ECO round at 8 threads (4 for the inputs-only trial, the
 prototype and commit d5fb0b1, 8 for the queue trial, which stopped at global route), each

@@ -1,5 +1,5 @@
 Release runs with the planted faults
-===================================
+====================================
 
 Runs: ``make signoff SIGNOFF_FLAGS=--release`` in fresh clones of commits ecf2683 and 4a607d8,
 each with an empty build folder, at the flow's default of 8 threads and 7 threads for each

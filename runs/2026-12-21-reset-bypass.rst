@@ -1,5 +1,5 @@
 Reset synchronizers kept apart in synthesis (not adopted)
-========================================================
+=========================================================
 
 Run: synthesis alone, on the flow inputs of commit 01dbec1 with one line added to the synthesis
 script, which kept the logic of the two reset synchronizer instances (``u_core_reset``,
@@ -28,10 +28,11 @@ cells. But synthesis builds the bypass as one ``OA222``:
    reset = (~scan_mode | ~reset_n) & (scan_mode | ~second_stage) & (~reset_n | ~second_stage)
 
 The third term is the consensus of the first two; the form has no static hazard when
-``scan_mode`` changes, though why synthesis chose it was not traced. With ``scan_mode`` at 0 the gate still depends on
-``reset_n`` through that term whenever the second term is 1 and ``second_stage`` reads 0, which
-no single-gate constant propagation can rule out, so the arcs from the raw pins stay, and the
-crossings would stay ``other``.
+``scan_mode`` changes, though why synthesis chose it was not traced. With ``scan_mode`` at 0 the
+output is ``~second_stage`` for either value of ``reset_n``, since the third term is 1 whenever
+the second is. Case analysis propagates constants one gate input at a time and removes only the
+first term, so the arcs from the raw pins through the third term stay, and the crossings would
+stay ``other``.
 
 Outcome
 -------

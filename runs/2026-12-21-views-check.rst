@@ -1,5 +1,5 @@
 Timing views: each corner at its own corner
-==========================================
+===========================================
 
 Runs: ``scripts/check_views.py`` on the three Liberty views of the signed-off build (flow inputs
 of commit 0904837, written by ``make views``, each corner in a session of its own), and on three

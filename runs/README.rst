@@ -338,6 +338,15 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - not placed (23,441 cells)
      - ``2026-12-21-reset-bypass.rst``
+   * - Routed base netlist against the RTL, reset pins
+     - equivalence of the signed-off routed netlist, layout unchanged
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - ``2026-12-22-reset-pin-reach.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
