@@ -50,8 +50,9 @@ set utilization [expr {100 * $area / ($core_width * $core_height)}]
 check {$aspect > 1.4 && $aspect < 1.6} [format "outline %.1f x %.1f um, aspect %.2f (3:2)" $core_width $core_height $aspect]
 check {$utilization >= 46 && $utilization <= 51} [format "utilization %.1f%% (48%% at the floorplan)" $utilization]
 
-# Macros: banks in rows on the south (MX) and north (R0) edges, patch RAM 0 at the east end of
-# the south row, patch RAM 1 in the northwest corner facing east (MY)
+# Macros: banks in rows on the south and north edges, facing west (MX south, R0 north) or east
+# (R180 south, MY north), the two banks of a column facing the same way; patch RAM 0 at the
+# east end of the south row, patch RAM 1 in the northwest corner facing east (MY)
 set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; set inst }]
 set patches [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue; set inst }]
 check {[llength $banks] == 8 && [llength $patches] == 2} "8 store banks and 2 patch RAMs"
@@ -59,14 +60,19 @@ set flush [expr {round(0.1 * $dbu)}]
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
-    set faces_east [expr {[$inst getOrient] eq "MY"}]
+    set faces_east [expr {[$inst getOrient] in {MY R180}}]
+    set is_bank [expr {[[$inst getMaster] getName] eq "fakeram7_256x256"}]
     if {[$box yMin] - [$core yMin] <= $flush} {
-        check {[$inst getOrient] eq "MX"} "$name on the south edge, mirrored (MX)"
-    } elseif {[$core yMax] - [$box yMax] <= $flush} {
-        if {$faces_east} {
-            check {[$box xMin] - [$core xMin] <= $flush} "$name on the north edge facing east (MY), flush with the west edge"
+        if {$is_bank} {
+            check {[$inst getOrient] in {MX R180}} "$name on the south edge, mirrored (MX) or turned (R180), [$inst getOrient]"
         } else {
-            check {[$inst getOrient] eq "R0"} "$name on the north edge, upright (R0)"
+            check {[$inst getOrient] eq "MX"} "$name on the south edge, mirrored (MX)"
+        }
+    } elseif {[$core yMax] - [$box yMax] <= $flush} {
+        if {!$is_bank} {
+            check {$faces_east && [$box xMin] - [$core xMin] <= $flush} "$name on the north edge facing east (MY), flush with the west edge"
+        } else {
+            check {[$inst getOrient] in {R0 MY}} "$name on the north edge, upright (R0) or mirrored (MY), [$inst getOrient]"
         }
     } else {
         check 0 "$name flush with the south or north core edge"
@@ -92,6 +98,13 @@ foreach inst $macros {
     }
     check {!$blocked && $channel_x0 >= [$core xMin] && $channel_x1 <= [$core xMax]} \
         "$name has a free channel of 17 um or more on its $side (pin) side"
+}
+foreach inst $banks {
+    foreach other $banks {
+        if {[$other getName] <= [$inst getName] || [[$other getBBox] xMin] != [[$inst getBBox] xMin]} continue
+        set east [lmap bank [list $inst $other] { expr {[$bank getOrient] in {MY R180}} }]
+        check {[lindex $east 0] == [lindex $east 1]} "[$inst getName] and [$other getName] in one column face the same way"
+    }
 }
 set east_bank [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]]
 set west_bank [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]]
@@ -134,13 +147,29 @@ foreach blockage [$block getBlockages] {
     }
 }
 check {$halo_blockages >= [llength $macros]} "hard blockages over the macro halos ($halo_blockages)"
-set soft 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        incr soft
+# Every macro's pin channel keeps the placer's logic out by a soft blockage, checked 5 um from
+# the pin edge, level with the middle of the macro
+set uncovered {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+        set x [expr {[$box xMax] + round(5.0 * $dbu)}]
+    } else {
+        set x [expr {[$box xMin] - round(5.0 * $dbu)}]
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$blockage isSoft] && [$area xMin] <= $x && $x <= [$area xMax] && [$area yMin] <= $y && $y <= [$area yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend uncovered [$inst getName]
     }
 }
-check {$soft >= 9} "soft blockages in the nine macro channel halves ($soft)"
+check {![llength $uncovered]} "soft blockages in the pin channels of all [llength $macros] macros (uncovered: $uncovered)"
 
 # Pins by interface and edge
 proc pin_spot {name} {

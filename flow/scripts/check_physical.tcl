@@ -36,8 +36,20 @@ foreach inst $macros {
     if {$x % $grid || $y % $grid} {
         fail "$name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni {R0 MX MY}} {
-        fail "$name has orientation [$inst getOrient]"
+    # The orientations that the macro's symmetry allows, without turning it by 90 degrees
+    set master [$inst getMaster]
+    set allowed {R0}
+    if {[$master getSymmetryX]} {
+        lappend allowed MX
+    }
+    if {[$master getSymmetryY]} {
+        lappend allowed MY
+    }
+    if {[$master getSymmetryX] && [$master getSymmetryY]} {
+        lappend allowed R180
+    }
+    if {[$inst getOrient] ni $allowed} {
+        fail "$name has orientation [$inst getOrient], its symmetry allows $allowed"
     }
     foreach other $macros {
         if {$other eq $inst || [$other getName] <= $name} continue

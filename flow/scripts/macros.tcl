@@ -108,15 +108,25 @@ if {[dict size $patch_of] != 2} {
 
 # Each line's macros stand together. The odd line takes the west half, from patch RAM 1 in the
 # northwest corner, and the even line the east half, up to patch RAM 0 at the east end. The
-# lower-numbered bank of a pair is mirrored (MX) on the south edge and the other stands upright
-# (R0) on the north edge, so that the read-data pins of every bank face the middle band.
+# lower-numbered bank of a pair stands on the south edge, mirrored (MX), and the other on the
+# north edge, upright (R0), so that the read-data pins of every bank face the middle band.
 set pairs [list [dict get $pair_of 1 patch] [dict get $pair_of 1 plain] \
                [dict get $pair_of 0 plain] [dict get $pair_of 0 patch]]
+# The even line's plain pair (third column) is turned to face east instead (R180 south, MY
+# north), so that its read-data pins and those of the even line's patch pair face one channel,
+# beside which the even line multiplexer stands, and its 512 read-data wires no longer cross
+# its own column in the band on their way to that multiplexer.
+set facing_east {2}
 for {set column 0} {$column < 4} {incr column} {
     set x [lindex $columns $column 1]
     lassign [lindex $pairs $column] south north
-    place_flush $south $x south $bank_height
-    place_flush $north $x north $bank_height
+    if {$column in $facing_east} {
+        place_flush $south $x south $bank_height R180
+        place_flush $north $x north $bank_height MY
+    } else {
+        place_flush $south $x south $bank_height
+        place_flush $north $x north $bank_height
+    }
     puts "macros: column $column holds [$south getName] (south) and [$north getName] (north)"
 }
 set east_patch [dict get $patch_of 0]
@@ -138,10 +148,12 @@ foreach inst [concat $banks $patches] {
 }
 
 # Soft blockages keep the placer's logic out of the pin channels, while buffers may still go
-# there. North of patch RAM 0 the east end stays open for steering.
+# there. North of patch RAM 0 the east end stays open for steering, and so does the channel
+# west of the third column, which no pins face.
 foreach column $columns pair [concat $pairs [list [list $east_patch {}]]] {
     lassign $column channel_x0 channel_x1
     lassign $pair south north
+    if {[lsearch -exact $pairs $pair] in $facing_east} continue
     set x0 [expr {round($channel_x0 * $dbu)}]
     set x1 [expr {round(($channel_x1 - 2.0) * $dbu)}]
     set blockage [odb::dbBlockage_create $block $x0 [expr {round($core_y0 * $dbu)}] $x1 [[$south getBBox] yMax]]
