@@ -193,17 +193,23 @@ if {$slvt_start + $touch_limit > $slvt_limit} {
     note "SLVT cells barred in this round"
 }
 
-# Setup: sizes, threshold voltages and pin swaps first, then buffers where those fall short
+# Setup: sizes, threshold voltages and pin swaps first, then buffers where those fall short.
+# A hold-only round (ECO_HOLD_ONLY, the base flow's round after detailed routing) leaves setup
+# alone.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[worst_slack -max] < $setup_margin} {
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+if {$hold_only} {
+    note "hold only: setup is not repaired in this round"
+}
+if {!$hold_only && [worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence "size vt_swap swap" -skip_last_gasp
 }
 set touched [touch_summary sized]
 
 # One repair call can touch far more cells than the budget (6,600 at 950 ps), and the count is
 # only known after it, so the round fails below rather than write such a layout.
-if {[worst_slack -max] < $setup_margin && $touched < $touch_limit} {
+if {!$hold_only && [worst_slack -max] < $setup_margin && $touched < $touch_limit} {
     repair_timing -setup -setup_margin $setup_margin -sequence "size vt_swap swap buffer" -skip_last_gasp
     touch_summary buffered
 }
