@@ -39,6 +39,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PNR_SETTINGS_HOOK)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(USEQ_ROOT)/flow/scripts/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(USEQ_ROOT)/flow/scripts/port_registers_release.tcl
+export POST_DETAIL_PLACE_TCL = $(USEQ_ROOT)/flow/scripts/port_registers_hold.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
