@@ -347,6 +347,51 @@ taps. Records of the runs that decided something are beside this file.
      - as signed off
      - as signed off
      - ``2026-12-22-reset-pin-reach.rst``
+   * - Banks 4 and 6 facing east, their west channel kept blocked (trial, not adopted)
+     - global route
+     - +33.6 / +7.1 at the tree
+     - 0
+     - not timed
+     - 594
+     - not routed
+     - not kept
+     - ``2026-12-22-east-facing-banks.rst``
+   * - Banks 4 and 6 facing east, their west channel open (5032093)
+     - GDS, whole sign-off stopped after the slack check: FAIL (hold)
+     - +81.5 / +37.1
+     - 0
+     - -4.8 (sign-off -4.2)
+     - 333
+     - 0
+     - not kept
+     - ``2026-12-22-east-facing-banks.rst``
+   * - Hold round after detailed routing (e2c3db0)
+     - GDS, whole sign-off: ECO PASS, base FAIL (faults: port register check)
+     - +103.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 333
+     - 0
+     - 4,432
+     - ``2026-12-22-east-facing-banks.rst``
+   * - Banks 4 and 6 facing west, port registers held (trial, not adopted)
+     - global route
+     - +49.8 / +5.4 at the tree
+     - 0
+     - not timed
+     - 640
+     - not routed
+     - not kept
+     - ``2026-12-22-east-facing-banks.rst``
+   * - Port registers held after detailed placement (492c0c8)
+     - GDS, whole sign-off: ECO PASS, base FAIL (faults: case script); base again at 4e9fda6: PASS
+     - +89.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 603
+     - 0
+     - 4,410
+     - ``2026-12-22-east-facing-banks.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``

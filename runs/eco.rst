@@ -173,6 +173,43 @@ nothing is written``, as it should.
 With the SLVT limit lowered to 6% for a test, the round barred SLVT cells and closed 1,000 ps
 to -0.4 ps with 132 touched cells while the SLVT count fell from 1,768 to 1,761.
 
+Round on the base with banks 4 and 6 facing east
+------------------------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit 492c0c8
+(``runs/2026-12-22-east-facing-banks.rst``), whose ``make eco`` ran round 1 on the routed base,
+then the ECO's whole sign-off alongside the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS at SS (ps)
+     - Setup WNS at FF (ps)
+     - Hold WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells touched
+     - SLVT share
+   * - 1 (round's own extraction)
+     - +32.2
+     - +236.8
+     - +32.7
+     - +11.1
+     - 0 of 31,562
+     - 5.11%
+   * - 1 (whole sign-off)
+     - +44.7
+     - met
+     - +34.1 (functional and shift)
+     - +11.4 (functional and shift)
+     - 0 (``eco_touched_pct`` 0.0)
+     - 5.12% (``scripts/vt_share.py``)
+
+``SIGNOFF PASS useq_eco: 30 passed``, and ``make eco-equiv`` proved the round's netlist equal to
+the frozen netlist of the start. On the layout of commit 5032093, whose base missed hold at one
+scan input before the route stage had its hold round, the same round had added one buffer and
+closed it (``runs/2026-12-22-east-facing-banks.rst``).
+
 Not covered
 -----------
 
