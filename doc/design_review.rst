@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and a
 second reading of the plan later added the cases S1 to S5. The floorplan with patch RAM 1 at the
 west end was reviewed in the same way, from the requirements and the specification, and added
-F1 to F5. Each row gives the failing case as it
+F1 to F5; turning banks 4 and 6 to face east added F6. Each row gives the failing case as it
 was worked through, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are those of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -163,3 +163,19 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - The specification now lists every macro's orientation, pin side and channel, and the
        halo
      - floorplan check (``scripts/check_floorplan``)
+   * - F6
+     - Banks 4 and 6 faced west, while their gate, the last of the even line's chain, stands
+       east of their column beside the even line registers, so their 512 read-data bits crossed
+       their own column in the band, where M6 is the only horizontal layer over the macros
+       (2,111 nets across x = 185 um in the base of commit f739bf6)
+     - moderate
+     - Banks 4 and 6 face east (R180, MY) into the channel of banks 0 and 2, and the channel
+       west of them, which no pins face, is open to logic: 1,658 nets across x = 185 um, and
+       global-route overflow after the repairs of 296 tracks instead of 576, or 518 instead of
+       601 with the port registers held after detailed placement. The plan's rule that
+       every bank's pin edge faces west gives way for this pair; the read-data pins still face
+       the band, the 18 um channel that banks 0, 2, 4 and 6 now share leaves no global-route
+       overflow outside the band, and the fakeram7 view allows both orientations (symmetry X
+       and Y). The floorplan check holds one orientation per
+       column and a soft blockage in every pin channel
+     - ``runs/2026-12-22-east-facing-banks.rst``; floorplan check (``scripts/check_floorplan``)

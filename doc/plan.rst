@@ -145,9 +145,11 @@ Floorplan
 Data flows west to east. The entry PLA with its overrides and the AXI logic sit in the west
 part of the middle band and the southwest corner, while the queue, whose fields steering
 substitutes, spreads along the band toward the east. The eight banks stand in four columns of
-two, the lower-numbered bank of each pair on the south edge (mirrored, MX) and the other on the
-north edge (R0), so that the read-data pins of every bank, which fakeram7 has on its west edge,
-face the middle band between the rows and a channel on the west side of the column.
+two, the lower-numbered bank of each pair on the south edge and the other on the north edge,
+so that the read-data pins of every bank, which fakeram7 has at one end of its west edge, face
+the middle band between the rows. The south banks are mirrored (MX) and the north ones stand
+upright (R0), with their pins in a channel on the west side of the column, except banks 4
+and 6, which are turned to face east (R180 and MY) into the channel of banks 0 and 2.
 
 The columns follow the two line multiplexers. Line L is in bank L[2:0], and patch line P in
 patch RAM P[0], so the even line takes banks 0, 2, 4 and 6 and patch RAM 0, and the odd line
@@ -173,8 +175,8 @@ second. A column holds one pair, and each line's macros stand together. From wes
      - MX, R0
      - west, channel of 18 um
    * - Banks 4 and 6
-     - MX, R0
-     - west, channel of 18 um
+     - R180, MY
+     - east, into the channel of banks 0 and 2
    * - Banks 0 and 2
      - MX, R0
      - west, channel of 18 um
@@ -183,16 +185,25 @@ second. A column holds one pair, and each line's macros stand together. From wes
      - west, channel of 18 um
 
 Every macro has a halo of 2 um, and the first channel takes the width that the other columns
-leave. The macro script finds the pairs in the netlist (two banks pair when their ``rd_out[0]``
+leave. Soft blockages keep the placer's logic out of every channel that pins face; the channel
+west of banks 4 and 6, which no pins face, is open to it, like the east end north of patch
+RAM 0. The macro script finds the pairs in the netlist (two banks pair when their ``rd_out[0]``
 pins drive a common cell) and stops if a pair or its patch RAM breaks the line rule. In the
-signed-off base the odd line registers stand between x = 108 and 226 um (median 121 um) and the
-even ones between x = 113 and 234 um (median 227 um). Over the column of banks 0 and 2, 768 read-data bits still cross,
-because both lines run east to steering and patch RAM 0's read data run west to their gate. With
-both patch RAMs at the east end, as the first floorplan had them, 1,024 bits crossed there and
-the 512 of banks 4 and 6 also crossed the two middle columns. Global routing after the repairs
-then overflowed the derated capacity by 784 tracks; with this floorplan it overflowed by 183
-tracks, and by 576 once the port registers stood beside their pins (below), all on edges with
-free tracks (``runs/2026-12-21-west-patch-ram.rst``, ``runs/2026-12-21-floorplan-revision.rst``).
+signed-off base the odd line registers stand between x = 113 and 221 um (median 122 um) and the
+even ones between x = 123 and 235 um (median 218 um). Over the column of banks 0 and 2, 768
+read-data bits still cross, because both lines run east to steering and patch RAM 0's read data
+run west to their gate. With both patch RAMs at the east end, as the first floorplan had them,
+1,024 bits crossed there and the 512 of banks 4 and 6 also crossed the two middle columns. With
+banks 4 and 6 facing west, as they did until commit 5032093, their 512 read-data bits still
+crossed their own column in the band to the even line's second gate, east of it: 2,111 nets
+then crossed the band at x = 185 um, against 1,658 with the banks turned east. Global routing
+after the repairs overflowed the derated capacity by 784 tracks with both patch RAMs at the east
+end, by 183 tracks with patch RAM 1 in the corner, by 576 once the port registers stood beside
+their pins (below), and by 296 with banks 4 and 6 facing east; with the port registers also
+held in place after detailed placement it overflows by 518 tracks, where banks 4 and 6 facing
+west gave 601. All of it lies on edges with free tracks
+(``runs/2026-12-21-west-patch-ram.rst``, ``runs/2026-12-21-floorplan-revision.rst``,
+``runs/2026-12-22-east-facing-banks.rst``).
 
 The middle band holds the next-address unit, the bank multiplexers and the line registers.
 Steering and the output registers stand at the east end, north of patch RAM 0 and against the
@@ -213,7 +224,9 @@ Every port's own register stands beside its pin, as the port rule requires. Befo
 global placement the flow finds, for each data port, the register that the port reaches through
 the fewest cells (at most two) when no other port reaches it as directly, sets it beside its pin
 and holds it there through global placement; legalization then moves it a little like any other
-cell. Left to itself the placer had pulled the decode packet's input register up to 283 um east,
+cell, and from there on it is held in place through the clock tree and global route repairs,
+whose legalization once pushed the ``s_axi_awready`` register 6 um aside for the cells that they
+added. Left to itself the placer had pulled the decode packet's input register up to 283 um east,
 to the queue entries that it feeds. The flush register cannot stand at its pin, which lies under
 patch RAM 0: it stands west of the macro, 33 um from the pin. The four write strobes share one
 register, the write error flag, which they reach through three cells of the synthesized netlist,
@@ -280,7 +293,12 @@ Since the ECO may touch at most 3% of instances, it can move the SLVT share by n
 three points. The base is therefore repaired against 1,066.7 ps where that costs little, while
 its constraints and sign-off stay at 900 MHz.
 
-Hold is repaired with a margin of 15 ps at both corners. Sign-off reads the worst hold about
+Hold is repaired with a margin of 15 ps at both corners at the clock tree and global route,
+on estimated wires, and once more on the extracted routes after detailed routing, where a round
+of the ECO script with setup left alone repairs every end under 10 ps at either corner. That
+last round was added when a path from ``scan_in[1]`` to the first flop of its chain, two
+inverters long, read +33.9 ps on placement-estimated wires and -4.2 ps at sign-off, since its
+routed wires carried 55% to 65% of the estimated capacitance. Sign-off reads the worst hold about
 5 ps below the flow's own figure, and flat timing of the core around the block can take another
 4 to 6 ps from a block's hold, so we keep about 10 ps at sign-off rather than a few. The flow
 times scan shift through the functional constraints with the scan controls left free, so the
