@@ -11,7 +11,9 @@ at commit e2c3db0 (run 2); the port register hold tried in a copy of run 2's bui
 final report at 8 threads; a trial of that flow to global route with the earlier macro script,
 at 6 threads; ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit
 492c0c8 (run 3); and the base's sign-off alone again at commit 4e9fda6 on run 3's layouts
-(run 4). Flow runs used 8 threads unless named, and each sign-off run 7, or 14 in run 4.
+(run 4); ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 6d03347 (run 5); and CI
+in a clean clone of 6d03347. Flow runs used 8 threads unless named, and each sign-off run 7, or
+14 in run 4.
 
 Why
 ---
@@ -290,6 +292,30 @@ Setup at sign-off is 29 ps lower than on the earlier layouts, on the redirect lo
 no work. The early global route of the placed design that CI runs finds 0.10% of the gcells
 over the derated capacity horizontally and 0.01% vertically.
 
+Run 5: release run from a clean clone of 6d03347
+------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 6d03347 with an empty build
+folder, standing where the sign-off command compares the locked limits, at the flow's 8
+threads and 7 threads for each sign-off run; 53 minutes from synthesis to the last project
+check.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS useq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS useq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS: project checks
+   ECO equivalence passed
+
+Both reports say ``release: true``, and the record check compared the figures of runs 3 and 4
+in ``runs/signoff.csv``. The routed DEF files and netlists of the base and the ECO, the SPEF,
+and the LEF, Liberty, SPEF, netlist and SDC views are byte for byte those of run 3 (``cmp``);
+the GDS files were not compared beyond ``cmp``, which finds them different.
+
+CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of 6d03347) passed in 934 s.
+
 Open
 ----
 
@@ -298,4 +324,3 @@ Open
   tracks between flows that differ in one detail, is as large as the floorplan's effect.
 - The hold round repairs against the flow's own extraction, with a margin of 10 ps; the gap to
   sign-off's extraction was last measured pin by pin on an earlier layout.
-- No run with the release bars has been made of these layouts.

@@ -392,6 +392,15 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,410
      - ``2026-12-22-east-facing-banks.rst``
+   * - Release run from a clean clone of 6d03347, base and ECO
+     - GDS, whole sign-off with the release bars: PASS (base 30 checks, ECO 31)
+     - +89.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 603
+     - 0
+     - 4,410
+     - ``2026-12-22-east-facing-banks.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
