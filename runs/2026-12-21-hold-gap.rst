@@ -64,6 +64,55 @@ exceeds 10 ps either way keep 62 ps or more. The conclusion stands on both layou
 margins leave about 10 ps at sign-off where slack is small, and the largest gaps fall on pins
 with slack to spare.
 
+On the layouts of commit 492c0c8
+--------------------------------
+
+``make hold-gap`` on the layouts of commit 492c0c8 (the build of the whole sign-off run of that
+commit and of the base's sign-off at 4e9fda6, whose timing files it reads):
+
+.. code-block:: text
+
+   SRAM inputs: 2656 pins
+     flow minus sign-off: least -15.2 ps, median 2.9 ps, 95th percentile 14.4 ps, most 21.2 ps
+     least sign-off slack 27.0 ps at u_store.g_bank[1].u_bank.u_macro/wd_in[246] (flow 34.9 ps)
+     6 pins under 30 ps at sign-off, largest gap among them 15.7 ps at u_store.g_patch[1].u_patch.u_macro/wd_in[28]
+   other endpoints: 8981 pins
+     flow minus sign-off: least -37.7 ps, median 1.3 ps, 95th percentile 9.4 ps, most 24.0 ps
+     least sign-off slack 11.4 ps at u_decq.g_entry[1].packet_q[79]$_DFF_P_/SI (flow 11.1 ps)
+     2619 pins under 30 ps at sign-off, largest gap among them 4.3 ps at u_decq.g_entry[5].address_q[9]$_DFF_P_/SI
+
+The SRAM gap has grown: 273 SRAM inputs read more than 10 ps lower at sign-off, 257 of them on
+patch RAM 1 (every pin of it from 6.8 to 21.2 ps, median 14.5 ps), 15 on bank 1 and one on bank
+5; the least sign-off slack among them is 28.0 ps, and among the 140 SRAM inputs under 60 ps
+the gap reaches 18.0 ps. The flow's extra 10 ps on the SRAM inputs therefore does not cover
+patch RAM 1 on this layout, though every SRAM input keeps 27.0 ps or more at sign-off. Among the
+other endpoints under 30 ps the gap is at most 4.3 ps; the 376 other endpoints whose gap exceeds
+10 ps either way keep 91.3 ps or more.
+
+Where the gap comes from. The same pins timed in the router with sign-off's own parasitics of
+the fast corner (its ``parasitics/FF.spef``) in place of the flow's extraction, by the same
+script (``scripts/hold_by_pin.tcl``, run by hand):
+
+.. code-block:: text
+
+   SRAM inputs: flow minus sign-off: least -7.7 ps, median 0.8 ps, 95th percentile 1.0 ps, most 1.1 ps
+   other endpoints: flow minus sign-off: least -38.8 ps, median -0.0 ps, 95th percentile 0.1 ps, most 0.3 ps
+
+So the two timers agree on the SRAM inputs within 1.1 ps, and the gap there is the extraction.
+The hold path into patch RAM 1's ``wd_in[28]`` shows where: the macro's clock branch runs from
+its head buffer at the tree's root to its tail buffer in the northwest corner over one link of
+3.17 kOhm and about 31 fF. The flow's extraction models the link as 66 pieces of about 50 Ohm,
+sign-off's as two straight pieces of 1,376 and 1,623 Ohm with their capacitance at their ends,
+which reads 51.0 ps of wire delay against 42.0 ps and brings the macro's clock 11.3 ps later
+(slack 29.0 ps against 43.8 ps on that pin). The links to the other macros are shorter, and bank
+1, the next farthest, shows the same effect at about 8 ps. The other endpoints' larger gaps on
+sign-off's parasitics (the allocation output registers, read up to 38.8 ps lower by the flow)
+all keep 119 ps or more at sign-off.
+
+Unchecked: the project's clock check measures the SRAM clock leads on the flow's extraction, so
+on sign-off's parasitics patch RAM 1 leads its registers by about 11 ps less than the 43.1 ps
+that the check reads there; that figure was not measured.
+
 Seen to fail
 ------------
 
