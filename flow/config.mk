@@ -43,6 +43,11 @@ export POST_DETAIL_PLACE_TCL = $(USEQ_ROOT)/flow/scripts/port_registers_hold.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer swells cells where its routes crowd, until demand meets this share of the derated
+# capacity. At the default of 1.0 it ended with the top 5% of gcells at 1.08 horizontally and
+# global routing exceeded the derated capacity by 518 to 595 tracks over three placements;
+# at 0.9, by 217 to 243 (runs/2026-12-22-placement-routability.rst).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # Clock tree
 export PRE_CTS_TCL = $(USEQ_ROOT)/flow/scripts/sram_clock_detach.tcl
