@@ -49,6 +49,11 @@ proc tree_taps {clock} {
 # tree net that brings the pin closest to its target, measured for the taps that the estimate
 # (arrival, 40 ps of buffers and 0.4 ps for each um) ranks first. Clocked early, the macros meet
 # their 50 ps of input hold without hold buffers. A head of another size then trims the arrival.
+# The head stands at the pin of the tapped net nearest to the macro, not at the net's driver, so
+# that the unbuffered link to the tail is as short as the net allows. Sign-off's extraction takes
+# a long straight wire as one piece with its capacitance at its ends, and read the 200 um link
+# from the root to patch RAM 1 11 ps slower than the flow's finer extraction
+# (runs/2026-12-21-hold-gap.rst).
 set ::early_by 50.0
 set ::tries 24
 set ::head_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -61,6 +66,23 @@ proc branch_target {inst_name} {
     expr {[driver_arrival $inst_name core_clk] - $::early_by + $::routing_gain}
 }
 
+# The pin of a tree net nearest to a point, among its driver and the tree cells that it drives
+proc nearest_pin {net x y driver_x driver_y} {
+    set best [list $driver_x $driver_y]
+    set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sram_clk* [$inst getName]] || ![string match clkbuf* [$inst getName]]} continue
+        lassign [$inst getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $pin_x $pin_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc tune_macro {inst_name branch taps} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $branch head tail
@@ -69,7 +91,8 @@ proc tune_macro {inst_name branch taps} {
     set head_input [$head findITerm A]
     set ranked {}
     foreach tap $taps {
-        lassign $tap arrival tap_x tap_y net
+        lassign $tap arrival driver_x driver_y net
+        lassign [nearest_pin $net $x $y $driver_x $driver_y] tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         set estimate [expr {$arrival + 0.4 * $distance + 40.0}]
         lappend ranked [list [expr {abs($estimate - $target)}] $net $tap_x $tap_y]
