@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone, and a
 second reading of the plan later added the cases S1 to S5. The floorplan with patch RAM 1 at the
 west end was reviewed in the same way, from the requirements and the specification, and added
-F1 to F5; turning banks 4 and 6 to face east added F6. Each row gives the failing case as it
+F1 to F5; turning banks 4 and 6 to face east added F6, and comparing the flow's hold and clock
+figures with sign-off's, pin by pin, added F7. Each row gives the failing case as it
 was worked through, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are those of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -179,3 +180,16 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
        and Y). The floorplan check holds one orientation per
        column and a soft blockage in every pin channel
      - ``runs/2026-12-22-east-facing-banks.rst``; floorplan check (``scripts/check_floorplan``)
+   * - F7
+     - Each SRAM clock branch's head stood at the driver of the tree net that it taps, so patch
+       RAM 1's unbuffered link ran 245 um from the tree's root. Sign-off's extraction reads such
+       a wire slower than the flow's, and on sign-off's parasitics the macro led its input
+       registers by 27.6 ps, outside the clock check's 30 to 70 ps around the plan's 50 ps,
+       where the flow read 43.1 ps. The same effect on the longer tree took an end from a scan
+       input to +6.9 ps of hold at sign-off where the flow read +13.4 ps
+     - moderate
+     - Each head stands at its tapped net's pin nearest the macro (longest link 162 um), the
+       route stage's hold round keeps 15 ps instead of 10, and the clock check runs again on
+       sign-off's parasitics: leads 35.7 to 47.0 ps there, hold +13.9 ps at sign-off
+     - ``runs/2026-12-22-placement-routability.rst``, ``runs/2026-12-21-hold-gap.rst``;
+       ``make clock-check-signoff`` in the project checks

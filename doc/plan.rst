@@ -125,8 +125,13 @@ synchronizer. The SRAM clock pins hang on the register tree about 50 ps earlier 
 registers that drive their inputs, so that the macros' 50 ps of input hold is met without hold
 buffers. Port registers are balanced within 30 ps of the mean arrival.
 
-Each SRAM clock pin is driven by a branch of two buffers, a head beside the ungated tree net
-that it taps and a tail beside the pin. The tree stage chooses the tap and the head's size from
+Each SRAM clock pin is driven by a branch of two buffers, a head on the ungated tree net that
+it taps and a tail beside the pin. The head stands at that net's pin nearest the macro (its
+driver or one of the tree buffers that it drives), so that the unbuffered link to the tail is as
+short as the net allows: sign-off's extraction takes a long straight wire as one piece with its
+capacitance at its ends and reads such a link slower than the flow's finer extraction, by 11 ps
+on a 245 um link to patch RAM 1 that ran from the tree's root
+(``runs/2026-12-22-placement-routability.rst``). The tree stage chooses the tap and the head's size from
 the placement estimate, which misses the routed arrival by up to about 30 ps on the long
 branches from the tree's root. After detailed routing, the flow therefore extracts the routes
 and trims every branch that leads its registers by less than 40 or more than 60 ps. The head
@@ -189,7 +194,7 @@ leave. Soft blockages keep the placer's logic out of every channel that pins fac
 west of banks 4 and 6, which no pins face, is open to it, like the east end north of patch
 RAM 0. The macro script finds the pairs in the netlist (two banks pair when their ``rd_out[0]``
 pins drive a common cell) and stops if a pair or its patch RAM breaks the line rule. In the
-signed-off base the odd line registers stand between x = 113 and 221 um (median 122 um) and the
+base of commit 492c0c8 the odd line registers stood between x = 113 and 221 um (median 122 um) and the
 even ones between x = 123 and 235 um (median 218 um). Over the column of banks 0 and 2, 768
 read-data bits still cross, because both lines run east to steering and patch RAM 0's read data
 run west to their gate. With both patch RAMs at the east end, as the first floorplan had them,
@@ -200,10 +205,15 @@ then crossed the band at x = 185 um, against 1,658 with the banks turned east. G
 after the repairs overflowed the derated capacity by 784 tracks with both patch RAMs at the east
 end, by 183 tracks with patch RAM 1 in the corner, by 576 once the port registers stood beside
 their pins (below), and by 296 with banks 4 and 6 facing east; with the port registers also
-held in place after detailed placement it overflows by 518 tracks, where banks 4 and 6 facing
-west gave 601. All of it lies on edges with free tracks
-(``runs/2026-12-21-west-patch-ram.rst``, ``runs/2026-12-21-floorplan-revision.rst``,
-``runs/2026-12-22-east-facing-banks.rst``).
+held in place after detailed placement it overflowed by 518 tracks, where banks 4 and 6 facing
+west gave 601. The placer stopped swelling cells with the most crowded 5% of gcells at 1.08
+times its target horizontally; aiming it at 0.9 of the derated capacity brought the overflow
+after the repairs to 217 to 243 tracks over three seeds, against 518 to 595, for about 4% more
+wire, and the signed-off base overflows by 134 tracks on 133 edges. All of it lies on edges with
+free tracks, along the band on the nets of the patch match and odd line registers, whose count
+across the band no placement changes (``runs/2026-12-21-west-patch-ram.rst``,
+``runs/2026-12-21-floorplan-revision.rst``, ``runs/2026-12-22-east-facing-banks.rst``,
+``runs/2026-12-22-placement-routability.rst``).
 
 The middle band holds the next-address unit, the bank multiplexers and the line registers.
 Steering and the output registers stand at the east end, north of patch RAM 0 and against the
@@ -295,7 +305,7 @@ its constraints and sign-off stay at 900 MHz.
 
 Hold is repaired with a margin of 15 ps at both corners at the clock tree and global route,
 on estimated wires, and once more on the extracted routes after detailed routing, where a round
-of the ECO script with setup left alone repairs every end under 10 ps at either corner. That
+of the ECO script with setup left alone repairs every end under 15 ps at either corner. That
 last round was added when a path from ``scan_in[1]`` to the first flop of its chain, two
 inverters long, read +33.9 ps on placement-estimated wires and -4.2 ps at sign-off, since its
 routed wires carried 55% to 65% of the estimated capacitance. Sign-off reads the worst hold about
@@ -306,9 +316,14 @@ scan ports carry the same clocks there as in shift mode (chain 7 on ``axi_clk``)
 the shift paths is repaired with the rest. The SRAM inputs get 10 ps more, as 18 ps of hold
 uncertainty at the macro clock pins in the flow's constraints alone, because sign-off's
 extraction makes the long SRAM clock branches slower at the fast corner than the flow's does.
-``make hold-gap`` compares the two pin by pin after a sign-off run. On the signed-off base,
-sign-off read endpoints under 30 ps at most 5.8 ps below the flow, and SRAM inputs at most
-15.3 ps below (8.3 ps on those under 60 ps, and those more than 10 ps below keep 106 ps).
+``make hold-gap`` compares the two pin by pin after a sign-off run; the timers agree within
+about 1 ps on sign-off's own parasitics, so the gap is the extraction, which reads long clock
+wires slower at sign-off. The round after routing kept 10 ps until sign-off read an end from a
+scan input 6.5 ps below the flow, at +6.9 ps; it now keeps 15 ps. On the signed-off base,
+sign-off reads endpoints under 30 ps at most 9.9 ps below the flow and keeps 13.9 ps of hold,
+and every SRAM input keeps 40.1 ps (``runs/2026-12-21-hold-gap.rst``). The clock check runs
+on the flow's extraction and again on sign-off's parasitics of the slow corner, where the SRAM
+leads read 35.7 to 47.0 ps against 42.4 to 50.1 ps.
 
 RTL freeze
 ----------

@@ -113,6 +113,30 @@ Unchecked: the project's clock check measures the SRAM clock leads on the flow's
 on sign-off's parasitics patch RAM 1 leads its registers by about 11 ps less than the 43.1 ps
 that the check reads there; that figure was not measured.
 
+On the layouts of commit b88e118
+--------------------------------
+
+After the SRAM clock heads moved to the tapped net's pin nearest each macro and the route
+stage's hold round went to 15 ps (``runs/2026-12-22-placement-routability.rst``), ``make
+hold-gap`` on the layouts of the whole sign-off run of commit b88e118:
+
+.. code-block:: text
+
+   SRAM inputs: 2656 pins
+     flow minus sign-off: least -13.9 ps, median 4.5 ps, 95th percentile 10.2 ps, most 16.7 ps
+     least sign-off slack 40.1 ps at u_store.g_patch[1].u_patch.u_macro/wd_in[234] (flow 45.1 ps)
+     no pin under 30 ps at sign-off
+   other endpoints: 8981 pins
+     flow minus sign-off: least -37.2 ps, median 1.2 ps, 95th percentile 9.9 ps, most 20.7 ps
+     least sign-off slack 13.9 ps at u_steer.alloc_uop[370]$_DFF_P_/SI (flow 17.3 ps)
+     2834 pins under 30 ps at sign-off, largest gap among them 9.9 ps at u_decq.g_entry[1].packet_q[82]$_DFF_P_/D
+
+Every SRAM input keeps 40.1 ps or more at sign-off. The gap among the other endpoints under
+30 ps reached 9.9 ps, against 4.3 to 5.8 ps on the earlier layouts: the tree is longer
+(339.9 ps of latency at sign-off, against 290.7), and on the slack check of the trial of this
+layout the flow's timer on sign-off's parasitics read the worst end within 0.5 ps of sign-off,
+so the extraction again makes the gap. The route stage's 15 ps margin leaves 13.9 ps.
+
 Seen to fail
 ------------
 

@@ -164,3 +164,63 @@ check then read:
    figures: period_ns=1.1111 setup_slack_ns=0.13254 hold_slack_ns=0.013885
 
 against +89.1 ps of setup and +11.4 ps of hold for the signed-off base.
+
+Whole sign-off of the adopted flow
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit b88e118, flow at 8
+threads, each sign-off run at 7; 49 minutes. The flow rebuilt the trial's layout byte for byte
+(same ``6_final.def``). Global route exceeded the derated capacity by 276 tracks on 273 gcell
+edges before the repairs and by 134 tracks on 133 edges after them, all with free tracks; the
+routed wire is 649.8 mm, and detailed routing and the hold round left no violation. The flow's
+final timing read setup +100.6 ps at 1,111.1 ps (+56.2 ps at 1,066.7 ps) and hold +15.1 ps at
+the fast corner.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 2260 s
+   PASS  faults       7 of 7 items passed, 70 s
+   figures: [...] cell_area_um2=4436.7 wire_length_um=6.4982e+05 power_mw=86.593 period_ns=1.1111 setup_slack_ns=0.13254 hold_slack_ns=0.013885 [...]
+   SIGNOFF PASS useq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: [...] power_mw=87.858 period_ns=1.0667 setup_slack_ns=0.088141 hold_slack_ns=0.013885 [...] eco_touched_pct=0
+   SIGNOFF PASS useq_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Against the signed-off layouts of commit 492c0c8: setup at SS +132.5 ps (was +89.1), at the ECO
+period +88.1 ps (was +44.7), hold at FF +13.9 ps in both modes (was +11.4), core clock skew
+35.7 ps at sign-off (was 45.3) with 339.9 ps of latency (was 290.7), port register skew 14.8 ps
+(was 24.3), clock slew 34.0 ps (was 26.1), 649.8 mm of wire (was 615.6), 4,436.7 um\ :sup:`2`
+of cells (was 4,409.6), SLVT 15.5% of the cells (was 5.1%), 86.6 and 87.9 mW (were 86.0 and
+87.2), static drop 0.67% and 0.60% (0.86% and 0.72% by the project's estimate). The deck ran on
+131 of 651 windows and judged no marker; 57,902 markers lie in the 15 rules that stock blocks
+break too. The project checks all passed: scan shift through 8 chains and 4,402 flops, the
+four-state run, the floorplan check (65 items), port registers 3.2 to 8.1 um from their pins
+(the flush register 33.1 um, the write error flag 15.6 to 17.2 um), the clock check (skew
+31.6 ps, port registers within 15.0 ps of their mean, SRAM leads 42.4 to 50.1 ps, SRAM clock
+pin slews 22.5 to 48.1 ps), the views check, the IR estimate and the Vt share; the ECO netlist
+was proved equal to the base.
+
+The clock check on sign-off's parasitics
+----------------------------------------
+
+Since the flow's own extraction missed the lead at patch RAM 1 by 15 ps, the project checks
+now run the clock check a second time on the parasitics of the base's sign-off run at the slow
+corner (``make clock-check-signoff``, commit 45421dd). On the layout above it passes: core
+clock skew 35.7 ps, port registers within 14.6 ps of their mean, SRAM leads 35.7 to 47.0 ps
+(bank 5 36.7, bank 6 36.6, patch RAM 0 35.7). It was seen to fail on the layout of commit
+492c0c8 with that layout's sign-off parasitics (patch RAM 1 at 27.6 ps, above), and it fails
+when the parasitics are missing:
+
+.. code-block:: text
+
+   FAIL: clock-check-signoff: no sign-off parasitics in /nonexistent/parasitics/SS.spef
+
+Unchecked
+---------
+
+- The placer's routability target was judged over three seeds at global route; only the
+  adopted draw went on to detailed routing and sign-off.
+- Three of the sign-off leads are now within 6 ps of the clock check's 30 ps floor (patch RAM 0
+  35.7 ps, banks 5 and 6 36.6 to 36.7 ps), where the flow's extraction reads 44.1 to 46.6 ps:
+  the taps are still chosen by arrival, and the link to bank 2 is 162 um.
+- The overflow is not zero: 134 tracks after the repairs, against the working rule.

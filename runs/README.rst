@@ -401,6 +401,24 @@ taps. Records of the runs that decided something are beside this file.
      - 0
      - 4,410
      - ``2026-12-22-east-facing-banks.rst``
+   * - Placer's routability target 0.9, seeds 1 to 3, with and without it
+     - global route (seed 1 with the target: to the final report)
+     - +2.0, -6.4, +3.3 at the stage (without: +19.9, +11.6, +0.6), flow's view at 1,066.7
+     - 0
+     -
+     - 249, 321, 308 (without: 603, 691, 834)
+     - router 0 (seed 1)
+     -
+     - ``2026-12-22-placement-routability.rst``
+   * - Routability target, SRAM clock heads at the nearest pin, hold round at 15 ps (b88e118)
+     - GDS, whole sign-off: base PASS (29 checks), ECO PASS (30)
+     - +100.6 / +56.2 (sign-off +132.5)
+     - 0
+     - +15.1 (sign-off +13.9)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-22-placement-routability.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
