@@ -9,7 +9,7 @@ each, four side by side); then the flow to the final report with the target, the
 head change and the hold round's margin below (8 threads), sign-off's slack check alone on that
 layout (``signoff run signoff/useq.toml --only slack``) before and after the margin change, and
 ``make hold-gap`` and the clock check on it. Nothing here was signed off; the whole sign-off
-run of the adopted flow is recorded below.
+run of the adopted flow and its release run are recorded below.
 
 Why
 ---
@@ -214,6 +214,30 @@ when the parasitics are missing:
 .. code-block:: text
 
    FAIL: clock-check-signoff: no sign-off parasitics in /nonexistent/parasitics/SS.spef
+
+Release run of commit d663847
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit d663847 (the flow inputs of
+b88e118, with records and the project's clock check on sign-off's parasitics added) and an
+empty build folder, standing where the sign-off command compares the locked limits, at the
+flow's 8 threads and 7 for each sign-off run; 23 minutes from synthesis to the last project
+check, the flow to the hand-off views in about 4 of them.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS useq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS useq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS: project checks
+   ECO equivalence passed
+
+Both reports say ``release: true``, and the record check compared every figure with those
+recorded from the run above in ``runs/signoff.csv`` (setup +132.5 ps, hold +13.9 ps, 649.8 mm
+of wire, 86.6 and 87.9 mW). Global route again exceeded the derated capacity by 276 tracks
+before the repairs and 134 after them. The build folder of the run above no longer existed, so
+the databases were not compared byte for byte; the equal figures are the only comparison.
 
 Unchecked
 ---------

@@ -419,6 +419,15 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,437
      - ``2026-12-22-placement-routability.rst``
+   * - Release run from a clean clone of d663847 (layouts of b88e118), base and ECO
+     - GDS, whole sign-off with the release bars: PASS (base 30 checks, ECO 31)
+     - +132.5 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-22-placement-routability.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
