@@ -428,6 +428,15 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,437
      - ``2026-12-22-placement-routability.rst``
+   * - Placer's target 0.85 and 0.8, steeper swelling, cell padding (flow inputs of b88e118)
+     - global route, 3 threads each
+     - not compared (scan controls free in the flow's view)
+     -
+     -
+     - 338, 393, 386, 741 before the repairs (reference 273)
+     -
+     -
+     - ``2026-12-22-overflow-levers.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
