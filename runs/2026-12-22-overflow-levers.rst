@@ -11,9 +11,10 @@ Why
 
 Detailed routing starts from global routes that exceed the derated capacity by 134 tracks on
 133 gcell edges after the stage's repairs, against the working rule that it starts with none.
-The congestion report of the release run of d663847 puts every one of them at 1 or 2 tracks
-over on gcells of 0.57 um, nearly all on the horizontal layers (M4 120 edges, M6 93, M2 52 before the
-repairs), in the middle band between x = 130 and 200 um. The global router's own rounds halve
+The congestion reports of the release run of d663847 put every one of them at 1 or 2 tracks
+over on gcells of 0.57 um, nearly all horizontal (before the repairs M4 120 edges, M6 93, M2
+52; after them 128 of 133), 110 of the 133 in the middle band between x = 120 and 240 um and
+y = 80 and 140 um, the rest at the south edge and west of it. The global router's own rounds halve
 the overflow each time (1,052, 514, 276 tracks) and stop once no edge is short of real tracks,
 so what reaches detailed routing is whatever the last round leaves. The placer's last estimate
 of the most crowded 5% of gcells was still 1.4% above its target of 0.9, so a lower target, a
