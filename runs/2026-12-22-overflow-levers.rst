@@ -13,8 +13,9 @@ Detailed routing starts from global routes that exceed the derated capacity by 1
 133 gcell edges after the stage's repairs, against the working rule that it starts with none.
 The congestion reports of the release run of d663847 put every one of them at 1 or 2 tracks
 over on gcells of 0.57 um, nearly all horizontal (before the repairs M4 120 edges, M6 93, M2
-52; after them 128 of 133), 110 of the 133 in the middle band between x = 120 and 240 um and
-y = 80 and 140 um, the rest at the south edge and west of it. The global router's own rounds halve
+52; after them 121 of the report's 126 gcells, 134 tracks), and 115 of those 126 lie in the
+middle band between x = 120 and 240 um and y = 80 and 140 um, the rest near the south edge
+and west of the band. The global router's own rounds halve
 the overflow each time (1,052, 514, 276 tracks) and stop once no edge is short of real tracks,
 so what reaches detailed routing is whatever the last round leaves. The placer's last estimate
 of the most crowded 5% of gcells was still 1.4% above its target of 0.9, so a lower target, a
