@@ -2,7 +2,7 @@
 
 # The tree stage aims each branch with the placement estimate, which misses the routed arrival
 # by up to about 30 ps on the long branches from the root. Here the routed layout is extracted
-# and every macro that leads its input registers by less than 40 or more than 60 ps gets a head
+# and every macro that leads its input registers by less than 50 or more than 60 ps gets a head
 # of another threshold voltage and a tail of another size. A head keeps its footprint, so the
 # tree net that it taps keeps its wires, and only the tails' two nets are routed again. The
 # report lists any tapped tree net whose wire length the router changed.
@@ -14,8 +14,12 @@
 
 source [file join [file dirname [info script]] sram_clock_arrival.tcl]
 
-set ::trim_target 50.0
-set ::trim_tolerance 10.0
+# Sign-off's extraction reads these leads 6 to 10 ps below this stage's (runs/
+# 2026-12-22-sram-lead-aim.rst): on the layouts of b88e118 the branches left at 42 to 47 ps here
+# read 35.7 to 36.7 ps there. The aim sits that much above the plan's 50 ps, and the window is
+# narrow enough that no branch is left near its lower edge.
+set ::trim_target 55.0
+set ::trim_tolerance 5.0
 set ::trim_report [open $::env(REPORTS_DIR)/sram_clock_trim.txt w]
 
 proc trim_note {text} {
