@@ -189,7 +189,9 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
        input to +6.9 ps of hold at sign-off where the flow read +13.4 ps
      - moderate
      - Each head stands at its tapped net's pin nearest the macro (longest link 162 um), the
-       route stage's hold round keeps 15 ps instead of 10, and the clock check runs again on
-       sign-off's parasitics: leads 35.7 to 47.0 ps there, hold +13.9 ps at sign-off
-     - ``runs/2026-12-22-placement-routability.rst``, ``runs/2026-12-21-hold-gap.rst``;
-       ``make clock-check-signoff`` in the project checks
+       route stage's hold round keeps 15 ps instead of 10, the clock check runs again on
+       sign-off's parasitics, and the trim aims at 55 ps to allow for sign-off's reading:
+       leads 44.0 to 54.9 ps there, hold +14.0 ps at sign-off
+     - ``runs/2026-12-22-placement-routability.rst``, ``runs/2026-12-21-hold-gap.rst``,
+       ``runs/2026-12-22-sram-lead-aim.rst``; ``make clock-check-signoff`` in the project
+       checks

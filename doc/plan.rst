@@ -134,12 +134,14 @@ on a 245 um link to patch RAM 1 that ran from the tree's root
 (``runs/2026-12-22-placement-routability.rst``). The tree stage chooses the tap and the head's size from
 the placement estimate, which misses the routed arrival by up to about 30 ps on the long
 branches from the tree's root. After detailed routing, the flow therefore extracts the routes
-and trims every branch that leads its registers by less than 40 or more than 60 ps. The head
+and trims every branch that leads its registers by less than 50 or more than 60 ps, aiming at
+55 ps: sign-off's extraction reads these leads up to about 10 ps below the flow's
+(``runs/2026-12-22-sram-lead-aim.rst``), so the aim carries that gap above the plan's 50 ps. The head
 changes only its threshold voltage, which keeps its footprint and the tree's wires, and the
 tail changes its size or threshold voltage and is routed again. The tail stays at BUFx4f or
 larger, which holds the slew at the macro's 25 fF clock pin under 50 ps at the typical corner
 (under 80 ps at the slow one), within the 60 ps that the registers get. The branch stays RVT,
-like the tree, unless another threshold voltage brings the lead at least 2 ps closer to 50 ps.
+like the tree, unless another threshold voltage brings the lead at least 2 ps closer to 55 ps.
 Because this comes after the last hold repair, the stage then times hold on the SRAM inputs at
 the fast corner and stops the flow if any input misses. The clock check holds every lead within
 30 to 70 ps and the slew at every SRAM clock pin to 60 ps at the typical corner.
@@ -320,10 +322,11 @@ extraction makes the long SRAM clock branches slower at the fast corner than the
 about 1 ps on sign-off's own parasitics, so the gap is the extraction, which reads long clock
 wires slower at sign-off. The round after routing kept 10 ps until sign-off read an end from a
 scan input 6.5 ps below the flow, at +6.9 ps; it now keeps 15 ps. On the signed-off base,
-sign-off reads endpoints under 30 ps at most 9.9 ps below the flow and keeps 13.9 ps of hold,
-and every SRAM input keeps 40.1 ps (``runs/2026-12-21-hold-gap.rst``). The clock check runs
+sign-off reads endpoints under 30 ps at most 9.9 ps below the flow and keeps 14.0 ps of hold,
+and every SRAM input keeps 41.9 ps (``runs/2026-12-21-hold-gap.rst``,
+``runs/2026-12-22-sram-lead-aim.rst``). The clock check runs
 on the flow's extraction and again on sign-off's parasitics of the slow corner, where the SRAM
-leads read 35.7 to 47.0 ps against 42.4 to 50.1 ps.
+leads read 44.0 to 54.9 ps against 52.5 to 56.7 ps.
 
 RTL freeze
 ----------

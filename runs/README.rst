@@ -437,6 +437,24 @@ taps. Records of the runs that decided something are beside this file.
      -
      -
      - ``2026-12-22-overflow-levers.rst``
+   * - SRAM clock trim aimed at 55 ps within 5 (126f48c), base and ECO
+     - GDS, whole sign-off: base PASS (28 checks), ECO PASS (29); lock not applicable there
+     - +100.5 / +56.1 (sign-off +132.7)
+     - 0
+     - +15.1 (sign-off +14.0)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-22-sram-lead-aim.rst``
+   * - Release run from a clean clone of 05e953c (layouts of 126f48c), base and ECO
+     - GDS, whole sign-off with the release bars: PASS (base 30 checks, ECO 31)
+     - +132.7 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-22-sram-lead-aim.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
