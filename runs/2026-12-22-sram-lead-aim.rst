@@ -136,6 +136,9 @@ Both reports say ``release: true``. The routed DEF files and netlist of the base
 SPEF, the ECO's DEF, and the LEF and slow Liberty views are byte for byte those of the run
 above (``cmp``); other files were not compared.
 
+CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 687af23, the records of this
+run included) passed all six of its steps in 446 s.
+
 Unchecked
 ---------
 
