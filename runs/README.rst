@@ -455,6 +455,33 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,437
      - ``2026-12-22-sram-lead-aim.rst``
+   * - ``make signoff`` of 7d34d87 into an empty build folder (layouts of 126f48c), base and ECO
+     - GDS, whole sign-off: base PASS (30 checks), ECO PASS (31)
+     - +132.7 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-22-rail-via-columns.rst``
+   * - Power grid with VDD and VSS straps apart and rail via pads on tracks, seeds 1 to 3, and the flow's grid at seeds 2 and 3
+     - global route, 3 threads each
+     - not compared
+     -
+     -
+     - 188, 211, 633 before the repairs (flow's grid 273, 681, 264)
+     -
+     -
+     - ``2026-12-22-rail-via-columns.rst``
+   * - The same grid, seed 1, base and ECO (not adopted)
+     - GDS, whole sign-off: base PASS (28 checks), ECO PASS (29); lock not applicable there
+     - +99.0 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 188
+     - router 0, deck 0 judged
+     - 4,457
+     - ``2026-12-22-rail-via-columns.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
