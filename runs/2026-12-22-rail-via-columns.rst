@@ -96,7 +96,7 @@ database with the grid rebuilt (``ir_drop_rebuilt_grid.diff``).
        (``every_other_rail.tcl``)
      - 154
      - 997,989
-     - not measured: the drop analysis stopped with PSM-0069
+     - not measured: the drop analysis stopped with an error
    * - Apart, pads on tracks, no rail vias at all (capacity only)
      - 108
      - 1,011,818
@@ -104,7 +104,7 @@ database with the grid rebuilt (``ir_drop_rebuilt_grid.diff``).
 
 With the pairs apart and the pads on tracks, the count on this placement fell from 823 to 156
 at the same drop. Even with no rail via at all, 108 tracks remained: the router ends its rounds
-once no edge is short of real tracks ("all have free tracks"), halving the count every five
+once no edge is short of real tracks, halving the count every five
 rounds until then, and 100 rounds in place of 30 gave the same 156. An incremental session that
 disconnected and reconnected a pin of each of the 4,174 nets of the overflowed gcells rerouted
 nothing (the report came back byte for byte; ``reroute_overflow_nets.tcl``).
