@@ -147,6 +147,9 @@ the spread between draws. The overflow stays open in the README with this cause.
 move it further: fewer rail vias in the columns, if the drop allows it (a doubled pitch nearly
 reaches the 2% limit), or a placement that leaves room along the columns.
 
+CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit bc9d706, this record
+included) passed all six of its steps in 496 s.
+
 Unchecked
 ---------
 
