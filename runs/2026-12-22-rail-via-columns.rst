@@ -10,7 +10,8 @@ estimate on its routed database with the grid rebuilt the same way; the flow fro
 global route with one trial grid over the placer's seeds 1 to 3, and the unchanged flow over
 seeds 2 and 3 (3 threads each, five side by side); and ``make signoff SIGNOFF_FLAGS=--record``
 of the trial grid with seed 1 (8 threads, then sign-off at 7 threads a run) in a clone outside
-the project's home. The trial scripts are in ``runs/trials/rail-via-columns/``. Nothing here
+the project's home; then the flow to global route with half-density placement strips along the
+columns over seeds 1 to 3 (3 threads each, three side by side). The trial scripts are in ``runs/trials/rail-via-columns/``. Nothing here
 was adopted.
 
 Why
@@ -137,6 +138,18 @@ outside the project's home), the trial grid read setup +99.0 ps at 1,111.1 ps (E
 649.8 mm, a drop of 0.74% against 0.67% and no DRC violation (58,457 stock markers), with every
 project check passing.
 
+Half-density strips along the columns
+-------------------------------------
+
+To keep cells, and so their short wires and pin access, out of the columns, soft placement
+blockages at 50% density stood 0.4 um either side of each strap pair over the core
+(``strap_strips.tcl``, the flow's grid otherwise; as hard blockages they stopped detailed
+placement on the taps beneath them). Over seeds 1 to 3 the counts were 254 / 171, 648 / 303
+and 394 / 299 tracks before / after the repairs (739.3, 745.8 and 758.4 mm of wire) against
+276 / 134, 716 / 489 and 270 / 218: the mean after the repairs fell from 280 to 258 tracks for
+1 to 5% more wire, and the signed-off draw rose from 134 to 171. Not adopted; it did not go on
+to detailed routing.
+
 Outcome
 -------
 
@@ -145,7 +158,7 @@ standing the straps apart with the pads on tracks cuts it on a fixed placement, 
 placer re-spreads, the signed-off draw is no better and loses 34 ps of setup, which is within
 the spread between draws. The overflow stays open in the README with this cause. What would
 move it further: fewer rail vias in the columns, if the drop allows it (a doubled pitch nearly
-reaches the 2% limit), or a placement that leaves room along the columns.
+reaches the 2% limit); half-density strips along the columns did not.
 
 CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit bc9d706, this record
 included) passed all six of its steps in 496 s.

@@ -482,6 +482,15 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,457
      - ``2026-12-22-rail-via-columns.rst``
+   * - Half-density soft placement strips along the M5 strap columns, seeds 1 to 3 (not adopted)
+     - global route, 3 threads each
+     - not compared
+     -
+     -
+     - 243, 642, 385 before the repairs (flow's grid 273, 681, 264)
+     -
+     -
+     - ``2026-12-22-rail-via-columns.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
