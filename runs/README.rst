@@ -491,6 +491,16 @@ taps. Records of the runs that decided something are beside this file.
      -
      -
      - ``2026-12-22-rail-via-columns.rst``
+   * - Placer seeds 2 and 3 of 6fbfc3f, ``make signoff``, base and ECO (not adopted)
+     - GDS, whole sign-off, 7 threads: seed 2 every check but ``record`` (setup outside the
+       recorded figure's tolerance), seed 3 PASS (30, 31)
+     - +79.8 / +35.4 and +119.4 / +75.0 (sign-off +96.0 and +132.2)
+     - 0
+     - +15.0 and +15.0 (sign-off +14.2 and +11.6)
+     - 681 and 264
+     - router 0, deck 0 judged
+     - 4,417 and 4,459
+     - ``2026-12-22-placer-draws.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
