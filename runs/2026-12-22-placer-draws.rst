@@ -120,6 +120,9 @@ between draws, 36.7 ps of setup and 2.6 ps of hold, is larger than several of th
 judged on one draw before. Global route overflow after the repairs stays above zero on every
 draw, from 134 to 489 tracks.
 
+CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 0d87679, this record's first
+version included) passed all six of its steps in 441 s.
+
 Unchecked
 ---------
 
