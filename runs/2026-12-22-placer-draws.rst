@@ -120,6 +120,12 @@ between draws, 36.7 ps of setup and 2.6 ps of hold, is larger than several of th
 judged on one draw before. Global route overflow after the repairs stays above zero on every
 draw, from 134 to 489 tracks.
 
+``make hold-gap`` on both layouts (against each draw's own sign-off run) found the gap that the
+route stage's hold margin of 15 ps allows for, sign-off reading less hold than the flow, at
+most 6.2 ps (seed 2) and 5.2 ps (seed 3) on the endpoints under 30 ps at sign-off, against 9.9
+ps on seed 1, and at most 13.4 and 14.9 ps on the SRAM inputs, none of which came under 35.8 ps
+at sign-off.
+
 CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 0d87679, this record's first
 version included) passed all six of its steps in 441 s.
 
@@ -128,4 +134,3 @@ Unchecked
 
 - Three draws only, at one thread count for the flow (7 here, 8 for the signed-off draw; global
   route matched the earlier 3-thread runs of the same seeds).
-- ``make hold-gap`` was not run on these layouts.
