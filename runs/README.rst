@@ -347,6 +347,16 @@ taps. Records of the runs that decided something are beside this file.
      - as signed off
      - as signed off
      - ``2026-12-22-reset-pin-reach.rst``
+   * - Kit test gate ahead of each reset synchronizer's bypass (trial, not adopted: netlist
+       frozen)
+     - GDS; sign-off's crossings and structure checks only
+     - +99.2 / +54.8
+     - 0
+     - +15.3
+     - 284 (168 after the repairs)
+     - router 0, deck not run
+     - not taken (23,085 cells after synthesis)
+     - ``2026-12-22-reset-test-gate.rst``
    * - Banks 4 and 6 facing east, their west channel kept blocked (trial, not adopted)
      - global route
      - +33.6 / +7.1 at the tree
