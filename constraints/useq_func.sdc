@@ -77,8 +77,21 @@ port_budget $core_ref [expr {0.50 * $core_period}] \
 port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]
 
 # Resets
-# Both resets assert asynchronously. Every path from their pins is bounded instead of budgeted,
-# including the gating of dec_ready and the AXI ready outputs after their registers.
-set_max_delay 1111.1 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Both resets assert asynchronously and are released through their synchronizers. No input delay
+# is set on the two pins; every path from them is bounded by one core period instead, taken from
+# the period so that the bound follows it into the ECO. The bound protects the cycle in which a
+# reset asserts:
+# - core_rst_n to dec_ready through the AND gate after dec_ready's register: the output falls
+#   within the cycle, so that the decoders see it low at the next core_clk edge and no macro-op
+#   is handed over as the reset asserts (interface specification, Resets). The AXI ready and
+#   valid outputs are plain registers and have no such path.
+# - both pins through the asynchronous clears of their synchronizer flops (u_core_reset,
+#   u_axi_reset) to the synchronous reset inputs of the registers behind them: every register of
+#   a domain takes the reset at the same edge. A late assertion would leave some registers a cycle
+#   behind the others, the allocation valid bits among them.
+# - both pins through the synchronizers' scan-mode bypass to the same inputs, which functional
+#   mode holds off; the layout flow leaves scan_mode free and so keeps these paths inside the
+#   bound too.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 # Release is synchronized inside, so the reset pins carry no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan controls
 # Shift mode: scan flops take their scan input and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-# Both resets stay inactive while the chains shift. Their gating of the ready outputs, after the
-# output registers, would otherwise have to meet the 1,111.1 ps reset bound behind a 4 ns port budget.
+# The tester holds both resets inactive while the chains shift, and case analysis says so. It also
+# keeps the two pins out of shift timing, where they have neither a budget nor a bound. Without it
+# they would be untimed inputs reaching dec_ready through its AND gate and, past the bypassed
+# synchronizers, the registers' synchronous resets.
 set_case_analysis 1 [get_ports {core_rst_n axi_rst_n}]
 
 # Port drive and load
