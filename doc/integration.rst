@@ -58,6 +58,12 @@ fast view carrying slow delays, which would hide hold misses at the level above,
 scan shift at the slow corner, so flat timing at the level above, which usually reads a few
 picoseconds less hold than the block alone, should still close without repair inside it.
 
+Each speed grade has its own view set, with the same files under the same names.
+``build/useq/views`` is the 900 MHz base, signed off by ``signoff/useq.toml``.
+``build/eco/views`` (``make eco-views``, checked by ``make eco-views-check``) is the 937.5 MHz
+ECO database, with the functional SDC at a core period of 1,066.7 ps, signed off by
+``signoff/useq_eco.toml``.
+
 Physical
 --------
 

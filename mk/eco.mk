@@ -18,7 +18,7 @@ ECO_SPEF ?=
 ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
 ECO_LAST = $(ECO_OUT)/round$(ECO_ROUNDS)
 
-.PHONY: eco eco-equiv eco-equiv-netlist eco-vt-check
+.PHONY: eco eco-equiv eco-equiv-netlist eco-vt-check eco-views eco-views-check
 
 # Runs one step and notes its wall time in $(ECO_OUT)/runtime.txt
 define eco_timed
@@ -96,3 +96,26 @@ eco-equiv-netlist:
 
 eco-vt-check: $(ECO_OUT)/useq_eco.gds
 	python3 $(USEQ_ROOT)/scripts/vt_share.py $(ECO_OUT)/useq_eco.def
+
+# Hand-off views of the ECO database, as the base's, into a folder of their own
+ECO_VIEWS = $(ECO_OUT)/views
+ECO_VIEWS_WORK = $(ECO_OUT)/views_work
+
+# The modes' SDC: the functional one at the ECO period, rewritten only when its content changes
+$(ECO_VIEWS_WORK)/useq_func.sdc: FORCE
+	@mkdir -p $(ECO_VIEWS_WORK)
+	@{ echo "set ::core_period $(ECO_PERIOD_PS)"; cat $(FUNC_SDC); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_VIEWS_WORK)/useq_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(ECO_VIEWS_WORK)
+	cp $< $@
+
+$(ECO_VIEWS)/useq.lef: $(ECO_OUT)/useq_eco.gds $(VIEW_SCRIPTS) \
+                       $(ECO_VIEWS_WORK)/useq_func.sdc $(ECO_VIEWS_WORK)/useq_shift.sdc
+	$(call view_set,$(ECO_OUT)/useq_eco.odb,$(ECO_OUT)/useq_eco.gds,$(ECO_OUT)/useq_eco.v,$(ECO_VIEWS_WORK),$(ECO_VIEWS),$(ECO_VIEWS_WORK),eco_timed)
+
+eco-views: $(ECO_VIEWS)/useq.lef
+
+eco-views-check: $(ECO_VIEWS)/useq.lef
+	python3 $(USEQ_ROOT)/scripts/check_views.py $(ECO_VIEWS)/useq_slow.lib $(ECO_VIEWS)/useq_typical.lib $(ECO_VIEWS)/useq_fast.lib

@@ -123,3 +123,10 @@ build = "python3 tests/cases/slvt_swap.py build/eco/useq_eco.def build/eco/swapp
 command = "python3 scripts/vt_share.py build/eco/useq_eco.def"
 says = "SLVT share 100.00% is over 35.0%"
 needs = ["build/eco/useq_eco.def"]
+
+[[fault]]
+name = "eco_fast_view_with_slow_delays"
+build = "cp build/eco/views/useq_slow.lib build/eco/views/useq_fast.lib"
+command = "python3 scripts/check_views.py build/eco/views/useq_slow.lib build/eco/views/useq_typical.lib build/eco/views/useq_fast.lib"
+says = "out of the order slow > typical > fast"
+needs = ["build/eco/views/useq_slow.lib", "build/eco/views/useq_typical.lib", "build/eco/views/useq_fast.lib"]
