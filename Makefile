@@ -35,7 +35,7 @@ signoff:
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	tail -n 1 build/signoff-base.log build/signoff-eco.log; \
-	$(MAKE) project-checks eco-equiv eco-vt-check eco-views-check || status=1; \
+	$(MAKE) -k project-checks eco-equiv eco-vt-check eco-views-check || status=1; \
 	exit $$status
 
 include tb/Makefile.inc
