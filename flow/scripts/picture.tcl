@@ -20,6 +20,19 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
+# Macros labelled by role, the patch RAMs as P0 and P1 to fit their width
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {g_bank\\?\[(\d)} $name -> index]} {
+        $inst rename "bank $index"
+    } elseif {[regexp {g_patch\\?\[(\d)} $name -> index]} {
+        $inst rename "P$index"
+    }
+}
+
 set resolution 0.25
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
     set resolution $::env(IMAGE_RESOLUTION)
