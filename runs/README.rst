@@ -511,6 +511,15 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,417 and 4,459
      - ``2026-12-22-placer-draws.rst``
+   * - Rebuilds of 492c0c8 and d979eaa for the SLVT record, each into an empty build folder
+     - GDS
+     - +76.6 / +32.2 and +126.9 / +82.5
+     - 0
+     - +11.1 and +13.8
+     - 603 and 249
+     - router 0
+     - not compared
+     - ``2026-12-22-slvt-share.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
