@@ -78,9 +78,8 @@ port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_p
 
 # Resets
 # Both resets assert asynchronously and are released through their synchronizers. No input delay
-# is set on the two pins; every path from them is bounded by one core period instead, taken from
-# the period so that the bound follows it into the ECO. The bound protects the cycle in which a
-# reset asserts:
+# is set on the two pins. Every path from them is bounded by one core period instead, so that the
+# bound follows the period into the ECO. The bound protects the cycle in which a reset asserts:
 # - core_rst_n to dec_ready through the AND gate after dec_ready's register: the output falls
 #   within the cycle, so that the decoders see it low at the next core_clk edge and no macro-op
 #   is handed over as the reset asserts (interface specification, Resets). The AXI ready and
@@ -92,6 +91,10 @@ port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_p
 # - both pins through the synchronizers' scan-mode bypass to the same inputs, which functional
 #   mode holds off; the layout flow leaves scan_mode free and so keeps these paths inside the
 #   bound too.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# The layout flow sets reset_bound to the base period (flow/Makefile.inc).
+if {![info exists ::reset_bound]} {
+    set ::reset_bound $core_period
+}
+set_max_delay $::reset_bound -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 # Release is synchronized inside, so the reset pins carry no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
