@@ -29,7 +29,7 @@ useq_eco,eco_touched_pct,0
 useq_eco,excepted_endpoints,612
 useq_eco,exceptions,5
 useq_eco,hold_slack_ns,0.013975
-useq_eco,max_delays_ns,1.1111
+useq_eco,max_delays_ns,1.0667
 useq_eco,period_ns,1.0667
 useq_eco,power_mw,87.8652
 useq_eco,setup_slack_ns,0.088275
