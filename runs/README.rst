@@ -520,6 +520,25 @@ taps. Records of the runs that decided something are beside this file.
      - router 0
      - not compared
      - ``2026-12-22-slvt-share.rst``
+   * - Reset bound at the core period in the flow too (772f89e), base and ECO (not adopted)
+     - GDS, whole sign-off with ``--record``: base PASS (29 checks), ECO PASS (30)
+     - +118.8 / +74.4 (sign-off +149.2)
+     - 0
+     - +15.1 (sign-off +13.9)
+     - 372
+     - router 0, deck 0 judged
+     - 4,425
+     - ``2026-12-23-closure.rst``
+   * - Reset bound at the core period in sign-off, at the base period in the flow (8bcbeaf), base and ECO
+     - GDS, whole sign-off with ``--record``: base PASS (29 checks), ECO PASS (30);
+       layouts byte for byte those of 126f48c
+     - +100.5 / +56.1 (sign-off +132.7)
+     - 0
+     - +15.1 (sign-off +14.0)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-23-closure.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
