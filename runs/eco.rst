@@ -4,9 +4,49 @@ Timing ECO to 937.5 MHz
 The ECO raises the core clock of the routed base from 1,111.1 ps to 1,066.7 ps (AXI clock
 2,133.4 ps) without a new netlist. ``make eco`` runs ``eco/eco_round.tcl`` on the routed base
 database, round by round into ``build/eco/roundN/``, and leaves the last round's database,
-DEF, netlist and GDS as ``build/eco/useq_eco.*``. Sign-off is ``signoff/useq_eco.toml``, which
-reads the functional constraints with ``core_period`` set to 1066.7, so that the clocks and
-every port budget scale with the period.
+DEF, netlist and GDS as ``build/eco/useq_eco.*``. ``make eco-views`` writes its hand-off views
+into ``build/eco/views``. Sign-off is ``signoff/useq_eco.toml``, which reads the functional
+constraints with ``core_period`` set to 1066.7, so that the clocks, every port budget and the
+reset bound scale with the period.
+
+Rounds on the released base
+---------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` of 8bcbeaf (``runs/2026-12-23-closure.rst``), whose
+``make eco`` ran one round on the routed base of the layouts of 126f48c, with the ECO's whole
+sign-off alongside the base's. TNS is 0 wherever WNS is positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS, TNS at SS (ps)
+     - Setup WNS, TNS at FF (ps)
+     - Hold WNS, TNS at SS (ps)
+     - Hold WNS, TNS at FF (ps)
+     - Cells touched (budget 3%)
+     - SLVT share
+   * - 1, round's own extraction, before and after
+     - +36.2, 0
+     - +223.9, 0
+     - +33.7, 0
+     - +15.1, 0
+     - 0 of 31,913 (limit 957)
+     - 15.46%
+   * - 1, whole sign-off
+     - +88.3, 0
+     - +303.9, 0
+     - +33.3, 0 (functional and shift)
+     - +14.0, 0 (functional and shift)
+     - 0 (``eco_touched_pct`` 0.0)
+     - 15.46% (``scripts/vt_share.py``)
+
+The round has nothing to do at 1,066.7 ps because the base flow already repairs against that
+period (``REPAIR_PERIOD_PS`` in ``flow/Makefile.inc``), while the base's constraints and
+sign-off stay at 1,111.1 ps. The routed base therefore reaches the ECO with no end below 0 on
+the round's own extraction, and the round leaves every cell as it was. The ECO database is the
+base cell for cell, and its sign-off reads it at the ECO's period. ``make eco-equiv`` proved the
+round's netlist equal to the frozen netlist of the start, register by register.
 
 How a round works
 -----------------
@@ -29,108 +69,10 @@ budget, the round gets no SLVT cells at all. ``make eco-equiv`` proves each roun
 equal to the frozen netlist of the start, register by register and with the scan chains, and
 ``make eco-vt-check`` counts the SLVT share of the last round.
 
-Rounds on the final base
-------------------------
-
-Run: ``make eco`` on the routed base of the revised floorplan, with patch RAM 1 at the northwest
-corner and the port registers beside their pins (commit 4c2622c), then ``signoff run
-signoff/useq_eco.toml --record -j 7`` alongside the base's own run, 41 minutes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Round
-     - Setup WNS, TNS at SS (ps)
-     - Setup WNS, TNS at FF (ps)
-     - Hold WNS, TNS at SS (ps)
-     - Hold WNS, TNS at FF (ps)
-     - Cells touched
-     - SLVT share
-   * - 0 (round's own extraction of the base)
-     - +38.0, 0
-     - +231.1, 0
-     - +26.7, 0
-     - +11.9, 0
-     - 0
-     - 12.44%
-   * - 1 (round's own extraction)
-     - +38.0, 0
-     - +231.1, 0
-     - +26.7, 0
-     - +11.9, 0
-     - 0 of 31,464
-     - 12.44%
-   * - 1 (whole sign-off)
-     - +74.0, 0
-     - met (fast-corner setup is not the limit)
-     - +24.9, 0 (functional and shift)
-     - +11.6, 0 (functional and shift)
-     - 0 (``eco_touched_pct`` 0.0)
-     - 12.44%
-
-The rounds' figures are those of the round's own extraction after detailed routing, with the
-scan controls left free as in the base flow, and read setup below sign-off for the reasons given
-below for the earlier base.
-
-.. code-block:: text
-
-   PASS  frozen       5 of 5 items passed, 212 s
-   PASS  slack        39 of 39 items passed, 488 s
-   PASS  ir           2 of 2 items passed, 1894 s
-   PASS  mutants      2 of 2 items passed, 2426 s
-   PASS  drc          3 of 3 items passed, 2449 s
-   PASS  goals        4 of 4 items passed, 0 s
-   SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-``make eco-equiv`` proved the round's netlist equal to the frozen one (``EQUIVALENT (exit 0)``, register by register), and sign-off's
-own ``equiv`` and ``rtl`` checks passed. The base repairs at the ECO period (``REPAIR_PERIOD_PS``
-= 1066.7 in the flow include) while its committed constraints and sign-off stay at 1,111.1 ps,
-so the round has nothing to repair and leaves every cell as it was. Static drop is 0.79% and
-power 87.4 mW on the workload at 937.5 MHz.
-
-The ECO on the base of commit 055b3c9, before the floorplan revision, was the same: no cell
-touched, setup +73.8 ps and hold +11.0 ps in sign-off, with drop at 0.91% and power 87.1 mW.
-Its round read setup 55 ps worse than sign-off: its worst path started at ``scan_mode``, which
-the round leaves free so that hold repair sees the shift paths, while sign-off holds
-``scan_mode`` constant in each mode. With the functional constraints as written, the same
-extraction read +40.3 ps on ``u_steer.alloc_uop[159]``, and the remaining 33 ps lay between the
-flow's extraction and sign-off's, as on the base before the banks were paired
-(``2026-12-21-sram-clock-trim.rst``). Its sign-off run took 43 minutes:
-
-.. code-block:: text
-
-   PASS  frozen       5 of 5 items passed, 236 s
-   PASS  slack        39 of 39 items passed, 1084 s
-   PASS  ir           2 of 2 items passed, 1956 s
-   PASS  mutants      2 of 2 items passed, 2523 s
-   PASS  drc          3 of 3 items passed, 2540 s
-   PASS  goals        4 of 4 items passed, 0 s
-   SIGNOFF PASS useq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The ECO on the base of commit dc4f5bb, with patch RAM 1 moved but the port registers still
-where the placer put them, was the same: no cell touched, setup +66.2 ps at 1,066.7 ps and hold
-+6.2 ps in sign-off (``2026-12-21-floorplan-revision.rst``).
-
-The ECO on the first trimmed base (commit 2285a2d) and on the base of commit 6857316, before
-the SRAM clock trim, was the same: no cell
-touched, setup +73.8 ps and hold +11.0 ps in sign-off, with drop at 0.92%.
-
-The ECO on the base signed off at commit 7a9e971, before the banks were paired, was the same:
-no cell touched, setup +92.7 ps at 1,066.7 ps in sign-off and hold +9.3 ps. On the paired
-layout without the SRAM margin (commit 8b9c3e0) it read setup +72.8 ps and hold +1.2 ps.
-
-The ECO before this one, on the base signed off at commit 1596529, was the same: no cell
-touched, setup +62.1 ps at 1,066.7 ps, and shift-mode hold +0.4 ps, which the rebuilt base
-has since raised.
-
-An earlier ECO sign-off, on the base with the grid at 21.6 um, failed on the design file's AXI
-target (2.1333 ns against the SDC's 2.1334 ns, since corrected) and, like the base then, on the
-bench's ``scan_out`` check in gate simulation, which also stopped power and drop.
-
 Test of the script at a shorter period
 --------------------------------------
 
-Because the base leaves the script nothing to do, it was run on the same base at 1,000 ps
+Because the base leaves the script nothing to do, it was run on an earlier base at 1,000 ps
 with a hold margin of 10 ps, two rounds, to see every step act. Round 1 met setup after
 placement (+1.8 ps), lost it again in the detailed route (-2.4 ps at three ends), and round 2
 closed it with one more resized cell.
@@ -173,42 +115,53 @@ nothing is written``, as it should.
 With the SLVT limit lowered to 6% for a test, the round barred SLVT cells and closed 1,000 ps
 to -0.4 ps with 132 touched cells while the SLVT count fell from 1,768 to 1,761.
 
-Round on the base with banks 4 and 6 facing east
-------------------------------------------------
+Earlier bases
+-------------
 
-Run: ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit 492c0c8
-(``runs/2026-12-22-east-facing-banks.rst``), whose ``make eco`` ran round 1 on the routed base,
-then the ECO's whole sign-off alongside the base's.
+The round touched no cell on any base since the flow began to repair at the ECO period. Its
+whole sign-off read, at 1,066.7 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Round
-     - Setup WNS at SS (ps)
-     - Setup WNS at FF (ps)
-     - Hold WNS at SS (ps)
-     - Hold WNS at FF (ps)
-     - Cells touched
-     - SLVT share
-   * - 1 (round's own extraction)
-     - +32.2
-     - +236.8
-     - +32.7
-     - +11.1
-     - 0 of 31,562
-     - 5.11%
-   * - 1 (whole sign-off)
+   * - Base
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Note
+   * - 492c0c8, banks 4 and 6 facing east
      - +44.7
-     - met
-     - +34.1 (functional and shift)
-     - +11.4 (functional and shift)
-     - 0 (``eco_touched_pct`` 0.0)
-     - 5.12% (``scripts/vt_share.py``)
+     - +11.4
+     - SLVT 5.12%; on 5032093 the round added one buffer to close a scan input's hold
+   * - 4c2622c, floorplan revision
+     - +74.0
+     - +11.6
+     - SLVT 12.44%
+   * - 055b3c9, before the floorplan revision
+     - +73.8
+     - +11.0
+     - drop 0.91%, power 87.1 mW
+   * - dc4f5bb, port registers where the placer put them
+     - +66.2
+     - +6.2
+     -
+   * - 2285a2d and 6857316, before the SRAM clock trim
+     - +73.8
+     - +11.0
+     - drop 0.92%
+   * - 7a9e971, before the banks were paired
+     - +92.7
+     - +9.3
+     - 8b9c3e0 without the SRAM margin: +72.8, +1.2
+   * - 1596529
+     - +62.1
+     - shift +0.4
+     - since raised by the rebuilt base
 
-``SIGNOFF PASS useq_eco: 30 passed``, and ``make eco-equiv`` proved the round's netlist equal to
-the frozen netlist of the start. On the layout of commit 5032093, whose base missed hold at one
-scan input before the route stage had its hold round, the same round had added one buffer and
-closed it (``runs/2026-12-22-east-facing-banks.rst``).
+On 055b3c9 the round's own extraction read setup 55 ps below sign-off, because its worst path
+started at ``scan_mode``, which the round leaves free so that hold repair sees the shift paths,
+while sign-off holds ``scan_mode`` constant in each mode. An earlier ECO sign-off, on the base
+with the grid at 21.6 um, failed on the design file's AXI target (2.1333 ns against the SDC's
+2.1334 ns, since corrected) and on the bench's ``scan_out`` check in gate simulation.
 
 Not covered
 -----------
