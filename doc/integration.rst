@@ -38,6 +38,17 @@ The slave's ready and valid outputs are registers that fall at the first ``axi_c
 the reset asserts, and the AXI protocol leaves a transfer in that cycle to the reset of both
 ends.
 
+The reset pins carry no input delay. Every path from them is bounded by one core period at each
+speed grade (1,111.1 ps and 1,066.7 ps). For ``dec_ready``, which ``core_rst_n`` gates after its
+register, the bound includes the decode output budget of 40%, so the block takes at most 60% of
+a core period from the pin to ``dec_ready``. A reset that must keep a macro-op from being handed
+over at a given edge must reach the pin at least that long before it. Through the
+synchronizers' asynchronous clears the bound also reaches the synchronous reset inputs of every
+register, so every register has taken the reset by the first edge that comes a full core period
+after the pin falls. On the signed-off layouts sign-off reads 393.0 ps of slack on the
+``dec_ready`` path at the slow corner at 900 MHz and 366.3 ps at 937.5 MHz, and at least 528 ps
+on the register ends (``runs/2026-12-23-closure.rst``).
+
 Scan
 ----
 
@@ -54,9 +65,11 @@ slow, typical and fast corners, each from a session of its own, the abstract LEF
 and the SDC of each mode. ``make views-check`` (part of ``make signoff``) reads the three
 Liberty files and fails unless every delay arc, interpolated at common index points, is slower
 at the slow corner than at the typical one and slower there than at the fast one, so that a
-fast view carrying slow delays, which would hide hold misses at the level above, cannot pass. The block leaves about 12 ps of hold at the fast corner and 25 ps in
-scan shift at the slow corner, so flat timing at the level above, which usually reads a few
-picoseconds less hold than the block alone, should still close without repair inside it.
+fast view carrying slow delays, which would hide hold misses at the level above, cannot pass.
+On the signed-off layouts sign-off reads 14.0 ps of hold at the fast corner in both modes and
+33.3 ps in scan shift at the slow corner (``runs/2026-12-23-closure.rst``). Flat timing
+at the level above usually reads a few picoseconds less hold than the block alone, so it should
+still close without repair inside the block.
 
 Each speed grade has its own view set, with the same files under the same names.
 ``build/useq/views`` is the 900 MHz base, signed off by ``signoff/useq.toml``.
@@ -75,8 +88,9 @@ floorplan must settle. M8 and M9 carry power. The block is fed at its M9 pins.
 The static drop limit of 2% per rail is the block's own share; the level above must budget its
 own drop on top of it, since the drops add.
 
-Every port's own register stands within about 8 um of its pin, so the wire inside the block on
-each port path is short and the timing model's port arcs change little between layouts. The
-exceptions are the flush register, 33 um from its pin, which lies under patch RAM 0, and the
-write error flag behind the four write strobes, about 21 um from their pins. Decode pins stand
-on the west edge below patch RAM 1, allocation pins on the east edge above patch RAM 0.
+Every port's own register stands within 8.1 um of its pin on the signed-off layouts (3.2 to
+8.1 um, ``make port-check``), so the wire inside the block on each port path is short and the
+timing model's port arcs change little between layouts. The exceptions are the flush register,
+33.1 um from its pin, which lies under patch RAM 0, and the write error flag behind the four
+write strobes, 15.6 to 17.2 um from their pins. Decode pins stand on the west edge below patch
+RAM 1, allocation pins on the east edge above patch RAM 0.

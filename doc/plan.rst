@@ -225,7 +225,13 @@ The outline is sized so that the standard cells, counted as scan flops, and the 
 of the core, at an aspect ratio of 3:2. With 48 patch slots the first synthesis gives
 3,651 um\ :sup:`2` of cells and the macros 25,456 um\ :sup:`2`, so the core needs
 (3,651 + 25,456) / 0.48 = 60,640 um\ :sup:`2`, or 301.6 by 201.2 um. The macros take 88% of
-what is placed, so the outline follows them and changes little with the logic.
+what is placed, so the outline follows them and changes little with the logic. The outline joined
+the limits at RTL freeze as a goal on die area of 61,600 to 64,100 um\ :sup:`2` (62,855
+um\ :sup:`2` at freeze, within 2%).
+
+The first plan guessed 50,000 cells. With ``PATCH_SLOTS`` at its maximum of 48 the trial
+synthesis gave 23,052 cells, and the planned size is corrected to that count. Nothing is added
+to reach a size, and the limits keep their ceiling of 100,000 cells.
 
 Pins are placed by interface: decode on the west edge below patch RAM 1, allocation on the
 east edge above patch RAM 0, the back-end flags, AXI4-Lite, clocks and resets on the south edge (AXI at its west
