@@ -246,10 +246,12 @@ cell, and from there on it is held in place through the clock tree and global ro
 whose legalization once pushed the ``s_axi_awready`` register 6 um aside for the cells that they
 added. Left to itself the placer had pulled the decode packet's input register up to 283 um east,
 to the queue entries that it feeds. The flush register cannot stand at its pin, which lies under
-patch RAM 0: it stands west of the macro, 33 um from the pin. The four write strobes share one
-register, the write error flag, which they reach through three cells of the synthesized netlist,
-so the flow leaves it to the placer; it stands about 21 um from their pins. The floorplan's own check (``flow/scripts/check_port_registers.tcl``) holds every port
-register within 10 um of its pin, or of the nearest point clear of a macro at the pin.
+patch RAM 0: it stands west of the macro, 33.1 um from the pin on the signed-off layouts. The four
+write strobes share one register, the write error flag, which they reach through three cells of
+the synthesized netlist, so the flow leaves it to the placer; it stands 15.6 to 17.2 um from
+their pins there (``make port-check`` in the run of ``runs/2026-12-23-closure.rst``). The
+floorplan's own check (``flow/scripts/check_port_registers.tcl``) holds every port register
+within 10 um of its pin, or of the nearest point clear of a macro at the pin.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, onto their M4
 pins, and M6 only every 10.8 um, since over the macros it is the only horizontal signal layer)
