@@ -45,7 +45,7 @@ a core period from the pin to ``dec_ready``. A reset that must keep a macro-op f
 over at a given edge must reach the pin at least that long before it. Through the
 synchronizers' asynchronous clears the bound also reaches the synchronous reset inputs of every
 register, so every register has taken the reset by the first edge that comes a full core period
-after the pin falls. On the signed-off layouts sign-off reads 393.0 ps of slack on the
+after the pin falls. On the layouts of release 1.0 sign-off reads 393.0 ps of slack on the
 ``dec_ready`` path at the slow corner at 900 MHz and 366.3 ps at 937.5 MHz, and at least 528 ps
 on the register ends (``runs/2026-12-23-closure.rst``).
 
@@ -66,8 +66,8 @@ and the SDC of each mode. ``make views-check`` (part of ``make signoff``) reads 
 Liberty files and fails unless every delay arc, interpolated at common index points, is slower
 at the slow corner than at the typical one and slower there than at the fast one, so that a
 fast view carrying slow delays, which would hide hold misses at the level above, cannot pass.
-On the signed-off layouts sign-off reads 14.0 ps of hold at the fast corner in both modes and
-33.3 ps in scan shift at the slow corner (``runs/2026-12-23-closure.rst``). Flat timing
+On the layouts of release 1.0 sign-off reads 14.0 ps of hold at the fast corner in both modes
+and 33.3 ps in scan shift at the slow corner (``runs/2026-12-23-release-1.0.rst``). Flat timing
 at the level above usually reads a few picoseconds less hold than the block alone, so it should
 still close without repair inside the block.
 
@@ -88,8 +88,8 @@ floorplan must settle. M8 and M9 carry power. The block is fed at its M9 pins.
 The static drop limit of 2% per rail is the block's own share; the level above must budget its
 own drop on top of it, since the drops add.
 
-Every port's own register stands within 8.1 um of its pin on the signed-off layouts (3.2 to
-8.1 um, ``make port-check``), so the wire inside the block on each port path is short and the
+Every port's own register stands within 8.1 um of its pin on the layouts of release 1.0 (3.2
+to 8.1 um, ``make port-check``), so the wire inside the block on each port path is short and the
 timing model's port arcs change little between layouts. The exceptions are the flush register,
 33.1 um from its pin, which lies under patch RAM 0, and the write error flag behind the four
 write strobes, 15.6 to 17.2 um from their pins. Decode pins stand on the west edge below patch

@@ -5,7 +5,8 @@ Runs: a flow build and a whole ``make signoff SIGNOFF_FLAGS=--record`` of 772f89
 bound following the period everywhere, not adopted), a sign-off of the ``constrained`` and
 ``exceptions`` checks with the shift SDC's reset case analysis taken out, a flow build of the
 adopted constraints compared with the signed-off layouts, ``make signoff SIGNOFF_FLAGS=--record``
-of 8bcbeaf. All at the flow's 8 threads and 7 threads for each sign-off run.
+of 8bcbeaf, and the release run of 84d29fc. All at the flow's 8 threads and 7 threads for each
+sign-off run.
 
 Outline goal
 ------------
@@ -137,7 +138,18 @@ again, and only the ECO's ``max_delays_ns`` moved (1.1111 to 1.0667). Against th
      - 649.8 mm, 86.6 and 87.9 mW, 15.5%
      - the same
 
-The release run, a clean clone with ``--release``, comes next.
+The release run of 84d29fc, in a clean clone with an empty build folder and the release bars,
+then passed with the lock and the recorded figures compared, and every figure above read the same
+(``2026-12-23-release-1.0.rst``):
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS useq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS useq_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS: project checks
+   ECO equivalence passed
 
 Not checked
 -----------

@@ -539,6 +539,15 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,437
      - ``2026-12-23-closure.rst``
+   * - Release run of release 1.0 from a clean clone of 84d29fc, base and ECO
+     - GDS, whole sign-off with the release bars: PASS (base 30 checks, ECO 31), lock and record compared
+     - +132.7 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 273
+     - router 0, deck 0 judged
+     - 4,437
+     - ``2026-12-23-release-1.0.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``

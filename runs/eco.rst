@@ -12,9 +12,11 @@ reset bound scale with the period.
 Rounds on the released base
 ---------------------------
 
-Run: ``make signoff SIGNOFF_FLAGS=--record`` of 8bcbeaf (``runs/2026-12-23-closure.rst``), whose
-``make eco`` ran one round on the routed base of the layouts of 126f48c, with the ECO's whole
-sign-off alongside the base's. TNS is 0 wherever WNS is positive.
+Run: the release run of release 1.0 (``2026-12-23-release-1.0.rst``), ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of 84d29fc, whose ``make eco`` ran one round on the
+routed base of the layouts of 126f48c, with the ECO's whole sign-off alongside the base's.
+``make signoff SIGNOFF_FLAGS=--record`` of 8bcbeaf read the same. TNS is 0 wherever WNS is
+positive.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,39 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Commit 84d29fc, signed off by the release run of that commit
+(``runs/2026-12-23-release-1.0.rst``). The documents and records of the commits after it do not
+change anything that the build reads.
+
+It contains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Where ``make signoff`` writes it
+   * - Base database, 900 MHz
+     - ``build/useq/6_final.{odb,def,v,gds}``, signed off by ``signoff/useq.toml``
+   * - Base views
+     - ``build/useq/views``: GDS, LEF, Liberty and SPEF for the slow, typical and fast corners,
+       netlist, functional and shift SDC at 1,111.1 ps
+   * - ECO database, 937.5 MHz
+     - ``build/eco/useq_eco.{odb,def,v,gds}``, one round touching no instance, signed off by
+       ``signoff/useq_eco.toml``
+   * - ECO views
+     - ``build/eco/views``: the same set, with the functional SDC at 1,066.7 ps
+   * - Sign-off configurations
+     - ``signoff/useq.toml`` and ``signoff/useq_eco.toml`` with the locked limits
+       ``signoff/useq.limits.toml``, and ``signoff/pending``, which is empty
+
+Databases and views are built from the committed files and are not committed themselves. The
+release ships with the open items listed in the README: global-route overflow of 134 tracks
+after the repairs, an SLVT share of 15.5% that no target asks for, 294 reset-pin crossings listed
+as ``other``, hold of 14.0 ps at FF with a gap between the two extractions, the spread between
+placer draws, the flush register 33.1 um from its pin, a reset-pin glitch argued rather than
+simulated, a drop flag that cannot act, one counted surviving mutant, and SRAM figures that are
+estimates from typical-only views.
