@@ -34,6 +34,6 @@ Databases and views are built from the committed files and are not committed the
 release ships with the open items listed in the README: global-route overflow of 134 tracks
 after the repairs, an SLVT share of 15.5% that no target asks for, 294 reset-pin crossings listed
 as ``other``, hold of 14.0 ps at FF with a gap between the two extractions, the spread between
-placer draws, the flush register 33.1 um from its pin, a reset-pin glitch argued rather than
-simulated, a drop flag that cannot act, one counted surviving mutant, and SRAM figures that are
-estimates from typical-only views.
+placer draws, the layout flow's reset bound at the base period, the flush register 33.1 um from
+its pin, a reset-pin glitch argued rather than simulated, a drop flag that cannot act, one
+counted surviving mutant, and SRAM figures that are estimates from typical-only views.
