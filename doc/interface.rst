@@ -549,6 +549,9 @@ Requests that meet
      - ``dec_ready`` rises a few cycles after the write's response
    * - ``LOCK`` set
      - Later store writes get SLVERR, until ``core_rst_n``
+   * - AXI transfer when ``core_rst_n`` asserts
+     - A write that the core domain carried out by C1 completes normally, and any other transfer
+       taken by A gets SLVERR and changes nothing (see Resets)
    * - Flush in the cycle in which a macro-op is accepted
      - The macro-op is discarded
    * - Flush and ``alloc_credit`` in one cycle
@@ -566,29 +569,54 @@ Requests that meet
 Resets
 ------
 
-Each reset has its own synchronizer, and the logic behind it is reset synchronously. Each
-domain also sees the other domain's reset through a two-stage synchronizer of its own clock,
-which synchronizes assertion and release alike.
+Each reset has its own synchronizer, and the logic behind it is reset synchronously. The core
+domain sees the AXI reset through a two-stage synchronizer of its own clock, which synchronizes
+assertion and release alike. A core reset reaches the AXI domain as a register of the core
+domain, which closes the AXI port before the core logic takes the reset.
 
-``core_rst_n`` (cold reset of the core)
-   ``dec_ready`` falls as soon as it asserts. The queue, the pipeline, the output valid bits,
-   the return stack, the loop counters, the match and override enables, ``RUN``, ``LOCK``, the
-   sticky bits and the error log are cleared, and the credit counter returns to 32.
-   ``alloc_credit`` is ignored. The stores keep their contents. The AXI domain learns of the
-   reset within three ``axi_clk`` cycles and lowers its ready outputs. An AXI transfer accepted
-   before that and not yet answered completes with SLVERR and changes nothing. A response
-   already shown on B or R is held until it is taken, as AXI requires. The ready
-   outputs rise again once both domains are out of reset. Because ``RUN`` is 0 after the reset,
-   no macro-op is accepted until software sets it.
+In the table below C1 is the first ``core_clk`` edge after ``core_rst_n`` asserts, A is the first
+``axi_clk`` edge after C1, and R1 to R5 are the first to fifth ``core_clk`` edges after it is
+released. An assertion or release just before an edge may count from the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - When
+     - ``core_rst_n`` (cold reset of the core)
+   * - As soon as it asserts
+     - ``dec_ready`` falls
+   * - A
+     - The AXI ready outputs fall. A transfer can still be taken at A
+   * - Second ``core_clk`` edge after A (C4 or C5)
+     - The core logic takes the reset. The queue, the pipeline, the output valid bits, the return
+       stack, the loop counters, the match and override enables, ``RUN``, ``LOCK``, the sticky
+       bits and the error log are cleared, and the credit counter returns to 32
+   * - Every edge from there to R4
+     - The core logic stays in reset. ``alloc_credit`` and ``be_flush`` have no effect
+   * - R5
+     - The core logic runs again
+   * - First ``axi_clk`` edge after R4
+     - The AXI ready outputs rise, unless the AXI domain is in reset itself
+
+Until the core logic takes the reset the sequencer runs on. The slots that it shows in those
+cycles are undefined, and allocation, which ``core_rst_n`` resets too, must discard them. A
+flush in those cycles acts as usual. The stores keep their contents. A write that the core
+domain carried out at C1 or before completes normally. Every other transfer taken by A and not
+yet answered completes with SLVERR and changes nothing. So does a write of which only the
+address or only the data was taken by A, even when its other half is taken after the reset ends.
+A response already shown on B or R is held until it is taken, as AXI requires. Because ``RUN``
+is 0 after the reset, no macro-op is accepted until software sets it.
 
 ``axi_rst_n`` (AXI domain alone)
    The ready and valid outputs, which are registers, fall at the first ``axi_clk`` edge after
    it asserts, and the channel registers are cleared at that edge, so no transfer is taken
-   then. The master shares this reset. A request that the core domain has not yet taken is cancelled and changes nothing.
-   A request already taken completes in the core, and its response is dropped. The sequencer
-   keeps running. The ready outputs rise again once both domains are out of reset.
+   then. The master shares this reset. A request that the core domain has not yet taken is
+   cancelled and changes nothing. A request already taken completes in the core, and its
+   response is dropped. The sequencer keeps running. The ready outputs rise again once both
+   domains are out of reset.
 
-Each reset must be held for at least eight ``core_clk`` cycles. An access offered in the first
-cycle after either reset ends then waits for the ready outputs and completes normally. A store
-or patch line write (word 7) that meets the assertion of ``core_rst_n`` gets SLVERR, and the
-line may or may not have been written. In ``scan_mode`` the synchronizers are bypassed.
+Each reset must be held for at least eight ``core_clk`` cycles, with both clocks running. An
+access offered in the first cycle after either reset ends then waits for the ready outputs and
+completes normally. In ``scan_mode`` the synchronizers are bypassed, and the core logic takes
+``core_rst_n`` directly.

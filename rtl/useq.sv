@@ -48,16 +48,20 @@ module useq #(
 );
 
   // Resets
+  logic core_reset_sync;
   logic core_reset;
   logic axi_reset;
-  logic core_reset_in_axi;
   logic axi_reset_in_core;
+  logic link;
+  logic close_link;
+  logic close_link_q;
+  logic core_reset_q;
 
   useq_reset_sync u_core_reset (
     .clock     (core_clk),
     .reset_n   (core_rst_n),
     .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .reset     (core_reset_sync)
   );
 
   useq_reset_sync u_axi_reset (
@@ -67,19 +71,24 @@ module useq #(
     .reset     (axi_reset)
   );
 
-  useq_sync2 u_core_reset_in_axi (
-    .clock     (axi_clk),
-    .data_in   (core_reset),
-    .scan_mode (scan_mode),
-    .data_out  (core_reset_in_axi)
-  );
-
   useq_sync2 u_axi_reset_in_core (
     .clock     (core_clk),
     .data_in   (axi_reset),
     .scan_mode (scan_mode),
     .data_out  (axi_reset_in_core)
   );
+
+  // Core reset order
+  // The AXI half lowers its readies before the core logic takes the reset, and raises them
+  // only after the core logic has left it, so no transfer is taken while the logic behind the
+  // port is in reset. A reset that ends before the AXI half has answered is still taken.
+  always_ff @(posedge core_clk) begin
+    close_link_q <= core_reset_sync | (close_link_q & ~core_reset_q);
+    core_reset_q <= close_link_q & ~link;
+  end
+
+  assign close_link = close_link_q | core_reset_q;
+  assign core_reset = scan_mode ? core_reset_sync : core_reset_q;
 
   // Internal buses
   logic         run;
@@ -137,7 +146,7 @@ module useq #(
     .core_clk           (core_clk),
     .axi_reset          (axi_reset),
     .core_reset         (core_reset),
-    .core_reset_in_axi  (core_reset_in_axi),
+    .close_link         (close_link),
     .axi_reset_in_core  (axi_reset_in_core),
     .scan_en            (scan_en),
     .s_axi_awvalid      (s_axi_awvalid),
@@ -174,7 +183,8 @@ module useq #(
     .stack_overflow     (stack_overflow),
     .stack_underflow    (stack_underflow),
     .parity_error_count (parity_error_count),
-    .parity_error_line  (parity_error_line)
+    .parity_error_line  (parity_error_line),
+    .link               (link)
   );
 
   // Decode port, queue and entry point

@@ -6,7 +6,7 @@ module useq_csr #(
   input  logic         core_clk,
   input  logic         axi_reset,
   input  logic         core_reset,
-  input  logic         core_reset_in_axi,
+  input  logic         close_link,
   input  logic         axi_reset_in_core,
   input  logic         scan_en,
 
@@ -53,10 +53,12 @@ module useq_csr #(
   input  logic         stack_overflow,
   input  logic         stack_underflow,
   input  logic [1:0]   parity_error_count,
-  input  logic [11:0]  parity_error_line
+  input  logic [11:0]  parity_error_line,
+
+  // port state for the core reset order
+  output logic         link
 );
 
-  logic        link;
   logic        request;
   logic        request_write;
   logic [16:2] request_address;
@@ -68,7 +70,7 @@ module useq_csr #(
   useq_csr_axi u_axi (
     .axi_clk           (axi_clk),
     .axi_reset         (axi_reset),
-    .core_reset_in_axi (core_reset_in_axi),
+    .close_link        (close_link),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -103,6 +105,7 @@ module useq_csr #(
     .core_reset         (core_reset),
     .axi_reset_in_core  (axi_reset_in_core),
     .scan_en            (scan_en),
+    .close_link         (close_link),
     .link               (link),
     .request            (request),
     .request_write      (request_write),

@@ -1,13 +1,14 @@
 // AXI4-Lite slave of the register block, in the axi_clk domain.
 // The channel registers hold one write address, one write data and one read address, and a
 // complete transfer is passed to the core half as a four-phase request that stays high, with
-// its address and data held, until the core half acknowledges it. The link register follows
-// the core reset as seen in this domain: while it is low the readies stay low, no request is
-// raised, and every transfer held in the slave is answered here with SLVERR.
+// its address and data held, until the core half acknowledges it. The link register falls
+// when the core domain closes the port for a core reset, and rises once the core logic is out of
+// it. While it is low the readies stay low, no request is raised, and every transfer held in the
+// slave is answered here with SLVERR.
 module useq_csr_axi (
   input  logic        axi_clk,
   input  logic        axi_reset,
-  input  logic        core_reset_in_axi,
+  input  logic        close_link,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -97,7 +98,7 @@ module useq_csr_axi (
   assign read_issue = request_free & ar_full_q & ~read_error_q & ~rvalid_q & ~write_issue;
 
   // channel occupancy
-  assign link_next = ~core_reset_in_axi;
+  assign link_next = ~close_link;
   assign aw_full_next = aw_accept | (aw_full_q & ~write_answer);
   assign w_full_next = w_accept | (w_full_q & ~write_answer);
   assign ar_full_next = ar_accept | (ar_full_q & ~read_answer);

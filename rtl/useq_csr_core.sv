@@ -10,6 +10,7 @@ module useq_csr_core #(
   input  logic         core_reset,
   input  logic         axi_reset_in_core,
   input  logic         scan_en,
+  input  logic         close_link,
 
   // handshake with the AXI half
   input  logic         link,
@@ -120,8 +121,10 @@ module useq_csr_core #(
   assign table_access = in_match | in_override;
 
   // access policy
+  // Nothing is carried out once a core reset has begun to close the port, so every request
+  // that the AXI half no longer waits for changes nothing.
   assign loadable = ~run_q & idle;
-  assign allowed = (line_access & loadable & ~(in_store & write_q & lock_q)) | (table_access & (loadable | ~write_q)) | in_registers;
+  assign allowed = ~close_link & ((line_access & loadable & ~(in_store & write_q & lock_q)) | (table_access & (loadable | ~write_q)) | in_registers);
 
   // actions of the decide cycle
   assign accept = decide_q & allowed;
