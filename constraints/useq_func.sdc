@@ -79,18 +79,20 @@ port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_p
 # Resets
 # Both resets assert asynchronously and are released through their synchronizers. No input delay
 # is set on the two pins. Every path from them is bounded by one core period instead, so that the
-# bound follows the period into the ECO. The bound protects the cycle in which a reset asserts:
+# bound follows the period into the ECO. The bound covers the cycle in which a reset asserts:
 # - core_rst_n to dec_ready through the AND gate after dec_ready's register: the output falls
 #   within the cycle, so that the decoders see it low at the next core_clk edge and no macro-op
-#   is handed over as the reset asserts (interface specification, Resets). The AXI ready and
-#   valid outputs are plain registers and have no such path.
-# - both pins through the asynchronous clears of their synchronizer flops (u_core_reset,
-#   u_axi_reset) to the synchronous reset inputs of the registers behind them: every register of
-#   a domain takes the reset at the same edge. A late assertion would leave some registers a cycle
-#   behind the others, the allocation valid bits among them.
-# - both pins through the synchronizers' scan-mode bypass to the same inputs, which functional
-#   mode holds off; the layout flow leaves scan_mode free and so keeps these paths inside the
-#   bound too.
+#   is handed over as the reset asserts. The AXI ready and valid outputs are plain registers and
+#   have no such path.
+# - core_rst_n through the asynchronous clears of u_core_reset to close_link_q, which starts the
+#   core reset order. The core logic takes its reset later from core_reset_q, on core_clk paths.
+# - axi_rst_n through the asynchronous clears of u_axi_reset to the synchronous reset inputs of
+#   the AXI-domain registers and to the first stage of u_axi_reset_in_core: every AXI-domain
+#   register takes the reset at the same edge.
+# - both pins through the synchronizers' scan-mode bypass, which functional mode holds off; the
+#   layout flow leaves scan_mode free and so keeps these paths inside the bound too.
+# The timer follows a clear pin to its flop's output only with preset and clear arcs enabled.
+set ::sta_preset_clear_arcs_enabled 1
 # The layout flow sets reset_bound to the base period (flow/Makefile.inc).
 if {![info exists ::reset_bound]} {
     set ::reset_bound $core_period

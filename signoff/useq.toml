@@ -66,14 +66,6 @@ modes = ["func"]
 gated_by = ["scan_mode"]
 reason = "the synchronized AXI reset enters the core domain through the two-stage synchronizer u_axi_reset_in_core, behind the scan-mode bypass of its reset synchronizer"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_core_reset_in_axi.first_stage"]
-modes = ["func"]
-gated_by = ["scan_mode"]
-reason = "the synchronized core reset enters the AXI domain through the two-stage synchronizer u_core_reset_in_axi, behind the scan-mode bypass of its reset synchronizer"
-
 # The raw resets reach the synchronously reset registers only through the scan-mode bypass of the
 # reset synchronizers, which functional mode holds off. Synthesis merged each bypass multiplexer
 # into consensus gates (OA222) whose redundant term keeps a structural path from the reset pin.
