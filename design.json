@@ -5,6 +5,7 @@
     "rtl/useq_clock_gate.sv",
     "rtl/useq_reset_sync.sv",
     "rtl/useq_sync2.sv",
+    "rtl/useq_reset_order.sv",
     "rtl/useq_sram_256x256.sv",
     "rtl/useq_sram_64x256.sv",
     "rtl/useq_csr_axi.sv",

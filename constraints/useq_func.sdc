@@ -84,8 +84,9 @@ port_budget $axi_ref [expr {0.50 * $axi_period}] [get_ports {scan_in[7]}] [get_p
 #   within the cycle, so that the decoders see it low at the next core_clk edge and no macro-op
 #   is handed over as the reset asserts. The AXI ready and valid outputs are plain registers and
 #   have no such path.
-# - core_rst_n through the asynchronous clears of u_core_reset to close_link_q, which starts the
-#   core reset order. The core logic takes its reset later from core_reset_q, on core_clk paths.
+# - core_rst_n through the asynchronous clears of u_core_reset to the first register of the core
+#   reset order (u_core_order). The core logic takes its reset later from that order's second
+#   register, on core_clk paths.
 # - axi_rst_n through the asynchronous clears of u_axi_reset to the synchronous reset inputs of
 #   the AXI-domain registers and to the first stage of u_axi_reset_in_core: every AXI-domain
 #   register takes the reset at the same edge.

@@ -54,8 +54,6 @@ module useq #(
   logic axi_reset_in_core;
   logic link;
   logic close_link;
-  logic close_link_q;
-  logic core_reset_q;
 
   useq_reset_sync u_core_reset (
     .clock     (core_clk),
@@ -78,17 +76,15 @@ module useq #(
     .data_out  (axi_reset_in_core)
   );
 
-  // Core reset order
-  // The AXI half lowers its readies before the core logic takes the reset, and raises them
-  // only after the core logic has left it, so no transfer is taken while the logic behind the
-  // port is in reset. A reset that ends before the AXI half has answered is still taken.
-  always_ff @(posedge core_clk) begin
-    close_link_q <= core_reset_sync | (close_link_q & ~core_reset_q);
-    core_reset_q <= close_link_q & ~link;
-  end
-
-  assign close_link = close_link_q | core_reset_q;
-  assign core_reset = scan_mode ? core_reset_sync : core_reset_q;
+  // The AXI port closes before the core logic takes the reset.
+  useq_reset_order u_core_order (
+    .clock         (core_clk),
+    .reset_request (core_reset_sync),
+    .scan_mode     (scan_mode),
+    .link          (link),
+    .close_link    (close_link),
+    .reset         (core_reset)
+  );
 
   // Internal buses
   logic         run;
