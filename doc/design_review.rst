@@ -105,19 +105,27 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - ``flush`` (flush with allocation stalled, credits returned after it)
    * - S3
      - Gating the AXI readies with ``core_rst_n`` lets master and slave disagree about a
-       transfer when the core reset asserts late in an ``axi_clk`` cycle
+       transfer when the core reset asserts late in an ``axi_clk`` cycle. Lowering them only
+       after a synchronizer in ``axi_clk`` instead left up to three handshakes after the core
+       logic had taken the reset
      - serious
-     - AXI readies come from registers only. The AXI domain learns of the core reset through a
-       synchronizer and then lowers them, and a transfer that it accepted meanwhile completes
-       with SLVERR. ``axi_rst_n`` is shared with the master, so its own assertion needs no gate
-     - ``core_reset``
+     - AXI readies come from registers only, and the core domain orders a core reset
+       (``useq_reset_order``). The AXI half lowers its readies at its first edge after the core
+       domain has taken the reset request, the core logic takes the reset two core edges after
+       that, and on release it leaves the reset before the readies rise. A transfer taken before
+       the readies fall completes with SLVERR and changes nothing, unless the core domain had
+       already carried it out. ``axi_rst_n`` is shared with the master, so its own assertion
+       needs no gate
+     - ``core_reset``, ``core_reset_port`` (assertion in each core cycle of an ``axi_clk``
+       period, with AR, AW and W always offered)
    * - S4
      - A reset that asserts asynchronously reaches flops of the other, running domain, which
        can capture it in different cycles and hang the handshake
      - serious
-     - Each domain sees the other's reset only through a two-stage synchronizer of its own
-       clock, which synchronizes assertion and release
-     - ``axi_reset``, ``core_reset``; crossings check of the sign-off run
+     - The core domain sees the AXI reset only through a two-stage synchronizer of its own
+       clock, which synchronizes assertion and release. The AXI domain sees a core reset only
+       through the core reset order's registers, which took it at least a core cycle earlier
+     - ``axi_reset``, ``core_reset``, ``core_reset_port``; crossings check of the sign-off run
    * - S5
      - Power via stacks from M6 to M8 land on M7 and can cut the tracks reserved for the
        core's wiring, which block checks do not see

@@ -44,6 +44,10 @@ Units
      - ``useq_csr``
      - AXI4-Lite slave on ``axi_clk``, request handshake, control and status, error log,
        256-bit staging line
+   * - Reset order
+     - ``useq_reset_order``
+     - the two core-domain registers that close the AXI port before the core logic takes a
+       core reset
    * - Wrappers
      - ``useq_clock_gate``, ``useq_reset_sync``, ``useq_sync2``, ``useq_sram_256x256``,
        ``useq_sram_64x256``
@@ -120,10 +124,13 @@ runs both clocks at 100 MHz.
 
 Each reset has a two-flop synchronizer of its own clock, asserting asynchronously and
 releasing synchronously, and the logic behind it resets synchronously, so that every other
-flop can be a scan flop. Each domain sees the other's reset through a plain two-stage
-synchronizer. The SRAM clock pins hang on the register tree about 50 ps earlier than the
-registers that drive their inputs, so that the macros' 50 ps of input hold is met without hold
-buffers. Port registers are balanced within 30 ps of the mean arrival.
+flop can be a scan flop. The core domain sees the AXI reset through a plain two-stage
+synchronizer. A core reset reaches the AXI domain through two registers of the core domain
+that order it: the AXI half lowers its readies first, the core logic takes the reset two core
+edges later, and on release it leaves the reset before the readies rise again. The SRAM
+clock pins hang on the register tree about 50 ps earlier than the registers that drive their
+inputs, so that the macros' 50 ps of input hold is met without hold buffers. Port registers are
+balanced within 30 ps of the mean arrival.
 
 Each SRAM clock pin is driven by a branch of two buffers, a head on the ungated tree net that
 it taps and a tail beside the pin. The head stands at that net's pin nearest the macro (its
@@ -271,7 +278,7 @@ synchronizer's first stage, where ``scan_out`` would load it. The stitch script 
 back along its chain and finds it by its register name (``first_stage`` in the synchronizer
 wrappers) or by a data cone that starts at a flop of the other clock within three cells.
 Synthesis merges the scan-mode bypass of the reset synchronizers into the data logic, so the
-cone alone misses the two that take the other domain's reset.
+cone alone misses the one that takes the AXI reset into the core domain.
 
 Budgets
 -------
