@@ -88,6 +88,16 @@ floorplan must settle. M8 and M9 carry power. The block is fed at its M9 pins.
 The static drop limit of 2% per rail is the block's own share; the level above must budget its
 own drop on top of it, since the drops add.
 
+The abstract LEF (``useq.lef``) tells the core's router which tracks it may use. M1 to M6, M8
+and M9 are closed over the whole block. M7 is given as drawn, with the power grid's pads, the
+signal wires and the via landings each as a rectangle of its own (10,459 in both view sets), so
+the 1,593 reserved tracks are open from edge to edge. The reservation itself stays in the
+layout database and is left out of the abstract. ``make views-check`` and ``make
+eco-views-check`` read each set's abstract with the routing blockages of its layout. They fail
+if any M7 rectangle, obstruction or pin, overlaps a reserved track's wire (the track centre
+plus or minus half the M7 width of 32 nm), or if fewer than 1,590 of the 4,780 M7 tracks (a
+third, less three) are reserved.
+
 Every port's own register stands within 8.1 um of its pin on the layouts of release 1.0 (3.2
 to 8.1 um, ``make port-check``), so the wire inside the block on each port path is short and the
 timing model's port arcs change little between layouts. The exceptions are the flush register,

@@ -117,5 +117,7 @@ $(ECO_VIEWS)/useq.lef: $(ECO_OUT)/useq_eco.gds $(VIEW_SCRIPTS) \
 
 eco-views: $(ECO_VIEWS)/useq.lef
 
+# The ECO round writes its DEF with the routing obstructions, so the reserved tracks come from it.
 eco-views-check: $(ECO_VIEWS)/useq.lef
 	python3 $(USEQ_ROOT)/scripts/check_views.py $(ECO_VIEWS)/useq_slow.lib $(ECO_VIEWS)/useq_typical.lib $(ECO_VIEWS)/useq_fast.lib
+	python3 $(USEQ_ROOT)/scripts/check_abstract.py $(ECO_VIEWS)/useq.lef $(ECO_OUT)/useq_eco.def $(ASAP7_TECH_LEF)

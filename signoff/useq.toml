@@ -90,6 +90,13 @@ says = "out of the order slow > typical > fast"
 needs = ["build/useq/views/useq_slow.lib", "build/useq/views/useq_typical.lib", "build/useq/views/useq_fast.lib"]
 
 [[fault]]
+name = "abstract_blocks_reserved_tracks"
+build = "python3 tests/cases/whole_block_m7.py build/useq/views/useq.lef build/useq/views/blocked.lef && mv build/useq/views/blocked.lef build/useq/views/useq.lef"
+command = "python3 scripts/check_abstract.py build/useq/views/useq.lef build/useq/6_final_blockages.def ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+says = "reserved M7 tracks blocked by"
+needs = ["build/useq/views/useq.lef", "build/useq/6_final_blockages.def"]
+
+[[fault]]
 name = "slvt_everywhere"
 build = "python3 tests/cases/slvt_swap.py build/useq/6_final.def build/useq/swapped.def && mv build/useq/swapped.def build/useq/6_final.def"
 command = "python3 scripts/vt_share.py build/useq/6_final.def"
