@@ -1,5 +1,6 @@
-// Two register blocks with their reset synchronizers and the store's read timing, the
-// original and a mutant, driven by the same inputs and compared at every global step
+// Two register blocks with their reset synchronizers, the core reset order and the store's
+// read timing, the original and a mutant, driven by the same inputs and compared at every
+// global step
 module csr_miter (
   input  logic         core_rst_n,
   input  logic         axi_rst_n,
@@ -62,6 +63,7 @@ module csr_miter (
   logic         gold_mem_patch;
   logic [10:0]  gold_mem_line;
   logic [255:0] gold_mem_write_line;
+  logic         gold_core_reset;
 
   csr_side #(.MUTANT(0)) u_gold (
     .core_clk, .core_rst_n, .axi_clk, .axi_rst_n,
@@ -86,7 +88,8 @@ module csr_miter (
     .mem_write     (gold_mem_write),
     .mem_patch     (gold_mem_patch),
     .mem_line      (gold_mem_line),
-    .mem_write_line(gold_mem_write_line)
+    .mem_write_line(gold_mem_write_line),
+    .core_reset    (gold_core_reset)
   );
 
   // mutant
@@ -107,6 +110,7 @@ module csr_miter (
   logic         mutant_mem_patch;
   logic [10:0]  mutant_mem_line;
   logic [255:0] mutant_mem_write_line;
+  logic         mutant_core_reset;
 
   csr_side #(.MUTANT(1)) u_mutant (
     .core_clk, .core_rst_n, .axi_clk, .axi_rst_n,
@@ -131,10 +135,11 @@ module csr_miter (
     .mem_write     (mutant_mem_write),
     .mem_patch     (mutant_mem_patch),
     .mem_line      (mutant_mem_line),
-    .mem_write_line(mutant_mem_write_line)
+    .mem_write_line(mutant_mem_write_line),
+    .core_reset    (mutant_core_reset)
   );
 
-  // Every output of the register block, valid or not, in every step
+  // Every output of the register block and the core logic's reset, valid or not, in every step
   always @* begin
     assert (gold_s_axi_awready == mutant_s_axi_awready);
     assert (gold_s_axi_wready == mutant_s_axi_wready);
@@ -153,6 +158,7 @@ module csr_miter (
     assert (gold_mem_patch == mutant_mem_patch);
     assert (gold_mem_line == mutant_mem_line);
     assert (gold_mem_write_line == mutant_mem_write_line);
+    assert (gold_core_reset == mutant_core_reset);
   end
 
 endmodule
@@ -201,25 +207,28 @@ module csr_side #(
   output logic         mem_write,
   output logic         mem_patch,
   output logic [10:0]  mem_line,
-  output logic [255:0] mem_write_line
+  output logic [255:0] mem_write_line,
+  output logic         core_reset
 );
 
-  logic core_reset;
+  logic core_reset_sync;
   logic axi_reset;
-  logic core_reset_in_axi;
   logic axi_reset_in_core;
+  logic link;
+  logic close_link;
   logic mem_read_valid;
 
   useq_reset_sync u_core_reset (
-    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset)
+    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset_sync)
   );
 
   useq_reset_sync u_axi_reset (
     .clock (axi_clk), .reset_n (axi_rst_n), .scan_mode (1'b0), .reset (axi_reset)
   );
 
-  useq_sync2 u_core_reset_in_axi (
-    .clock (axi_clk), .data_in (core_reset), .scan_mode (1'b0), .data_out (core_reset_in_axi)
+  useq_reset_order u_core_order (
+    .clock (core_clk), .reset_request (core_reset_sync), .scan_mode (1'b0), .link,
+    .close_link, .reset (core_reset)
   );
 
   if (MUTANT) begin : g_mutant
@@ -228,14 +237,15 @@ module csr_side #(
     );
 
     `MUTANT_CSR #(.PATCH_SLOTS (48)) u_csr (
-      .axi_clk, .core_clk, .axi_reset, .core_reset, .core_reset_in_axi, .axi_reset_in_core,
+      .axi_clk, .core_clk, .axi_reset, .core_reset, .close_link, .axi_reset_in_core,
       .scan_en (1'b0),
       .s_axi_awvalid, .s_axi_awready, .s_axi_awaddr, .s_axi_wvalid, .s_axi_wready, .s_axi_wdata,
       .s_axi_wstrb, .s_axi_bvalid, .s_axi_bready, .s_axi_bresp, .s_axi_arvalid, .s_axi_arready,
       .s_axi_araddr, .s_axi_rvalid, .s_axi_rready, .s_axi_rdata, .s_axi_rresp,
       .run, .idle, .cfg_write, .cfg_address, .cfg_write_data, .match_read_data, .override_read_data,
       .mem_request, .mem_write, .mem_patch, .mem_line, .mem_write_line, .mem_read_line,
-      .mem_read_valid, .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line
+      .mem_read_valid, .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line,
+      .link
     );
   end else begin : g_gold
     useq_sync2 u_axi_reset_in_core (
@@ -243,19 +253,20 @@ module csr_side #(
     );
 
     useq_csr #(.PATCH_SLOTS (48)) u_csr (
-      .axi_clk, .core_clk, .axi_reset, .core_reset, .core_reset_in_axi, .axi_reset_in_core,
+      .axi_clk, .core_clk, .axi_reset, .core_reset, .close_link, .axi_reset_in_core,
       .scan_en (1'b0),
       .s_axi_awvalid, .s_axi_awready, .s_axi_awaddr, .s_axi_wvalid, .s_axi_wready, .s_axi_wdata,
       .s_axi_wstrb, .s_axi_bvalid, .s_axi_bready, .s_axi_bresp, .s_axi_arvalid, .s_axi_arready,
       .s_axi_araddr, .s_axi_rvalid, .s_axi_rready, .s_axi_rdata, .s_axi_rresp,
       .run, .idle, .cfg_write, .cfg_address, .cfg_write_data, .match_read_data, .override_read_data,
       .mem_request, .mem_write, .mem_patch, .mem_line, .mem_write_line, .mem_read_line,
-      .mem_read_valid, .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line
+      .mem_read_valid, .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line,
+      .link
     );
   end
 
   // The store gives mem_read_valid. Its read data comes in as a free input shared by both
-  // sides, which is sound while both sides drive the memory bus alike.
+  // sides, which is sound while both sides drive the memory bus and the core reset alike.
   useq_store u_store (
     .clock          (core_clk),
     .reset          (core_reset),

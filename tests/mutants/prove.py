@@ -14,20 +14,23 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 # RTL that each miter reads
 RTL = {
-    "csr_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_sync2.sv", "useq_sram_256x256.sv",
-                  "useq_sram_64x256.sv", "useq_csr_axi.sv", "useq_csr_core.sv", "useq_csr.sv",
-                  "useq_store.sv"],
-    "queue_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_csr_core.sv", "useq_decq.sv"],
-    "nxt_state_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_patch_check.sv", "useq_nxt.sv"],
+    "csr_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_sync2.sv", "useq_reset_order.sv",
+                  "useq_sram_256x256.sv", "useq_sram_64x256.sv", "useq_csr_axi.sv", "useq_csr_core.sv",
+                  "useq_csr.sv", "useq_store.sv"],
+    "queue_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_reset_order.sv", "useq_csr_axi.sv",
+                    "useq_csr_core.sv", "useq_csr.sv", "useq_decq.sv"],
+    "nxt_state_miter": ["useq_clock_gate.sv", "useq_reset_sync.sv", "useq_reset_order.sv",
+                        "useq_patch_check.sv", "useq_nxt.sv"],
 }
 
-# number: (miter, {source: (mutated file, [(text, replacement)])}, defines, mutated register)
+# number: (miter, {source: (mutated file, [(text, replacement)])}, defines,
+#          registers that start free)
 MUTANTS = {
     11: ("csr_miter", {
             "useq_sync2.sv": ("useq_sync2_stuck.sv", [
                 ("module useq_sync2 (", "module useq_sync2_stuck ("),
                 ("scan_mode ? data_in : second_stage;", "scan_mode ? data_in : 1'b0;")])},
-         {"MUTANT_SYNC2": "useq_sync2_stuck", "MUTANT_CSR": "useq_csr"}, None),
+         {"MUTANT_SYNC2": "useq_sync2_stuck", "MUTANT_CSR": "useq_csr"}, ()),
     100: ("csr_miter", {
             "useq_csr_core.sv": ("useq_csr_core_taken.sv", [
                 ("module useq_csr_core #(", "module useq_csr_core_taken #("),
@@ -36,7 +39,7 @@ MUTANTS = {
             "useq_csr.sv": ("useq_csr_taken.sv", [
                 ("module useq_csr #(", "module useq_csr_taken #("),
                 ("useq_csr_core #(", "useq_csr_core_taken #(")])},
-         {"MUTANT_SYNC2": "useq_sync2", "MUTANT_CSR": "useq_csr_taken"}, None),
+         {"MUTANT_SYNC2": "useq_sync2", "MUTANT_CSR": "useq_csr_taken"}, ()),
     29: ("nxt_state_miter", {
             "useq_nxt.sv": ("useq_nxt_cleared.sv", [
                 ("module useq_nxt #(", "module useq_nxt_cleared #("),
@@ -46,18 +49,19 @@ MUTANTS = {
                  "    end else begin\n"
                  "      fetch_address_q[4] <= 1'b0;\n"
                  "    end\n")])},
-         {"MUTANT_NXT": "useq_nxt_cleared"}, None),
+         {"MUTANT_NXT": "useq_nxt_cleared"}, ()),
     105: ("queue_miter", {
             "useq_decq.sv": ("useq_decq_unreset.sv", [
                 ("module useq_decq (", "module useq_decq_unreset ("),
                 ("      dec_ready_q <= 1'b0;\n",
                  "      dec_ready_q <= run & (count_q + {3'd0, input_valid_q} + {3'd0, dec_ready_q} < 4'd8);\n")])},
-         {"MUTANT_DECQ": "useq_decq_unreset"}, "u_mutant.dec_ready_q"),
+         {"MUTANT_DECQ": "useq_decq_unreset"}, ("u_gold.dec_ready_q", "u_mutant.dec_ready_q")),
 }
 
 
 # Miters whose RTL is read by the SystemVerilog reader, with the modules they instantiate
-SLANG_TOPS = {"nxt_state_miter": ["useq_nxt", "useq_nxt_cleared", "useq_reset_sync"]}
+SLANG_TOPS = {"nxt_state_miter": ["useq_nxt", "useq_nxt_cleared", "useq_reset_sync",
+                                   "useq_reset_order"]}
 
 # Miters that compare every register, with a proof by k-induction (depth in global steps)
 STATE_MITERS = {"nxt_state_miter": ("useq_nxt", 8)}
@@ -72,7 +76,7 @@ def mutate(source, target, edits):
     target.write_text(text)
 
 
-def sby_file(miter, files, defines, free_register, engine):
+def sby_file(miter, files, defines, free_registers, engine):
     define_options = " ".join(f"-D{name}={value}" for name, value in defines.items())
     harness = [name for name in files if name in ("formal_support.sv", f"{miter}.sv")]
     if miter in SLANG_TOPS:
@@ -88,9 +92,10 @@ def sby_file(miter, files, defines, free_register, engine):
         reads = ""
         files_read = files
     reads += "\n".join(f"read_verilog -sv -formal {define_options} {name}" for name in files_read)
-    # Both sides start from zeros, so that registers without a reset start alike. The
-    # mutated register, where it has lost its reset, starts from any value.
-    release = f"setattr -unset init w:{free_register.replace('.', '?')} %a\n" if free_register else ""
+    # Both sides start from zeros, so that registers without a reset start alike. A mutated
+    # register that has lost its reset starts from any value, and so does its original, which
+    # the miter assumes equal to it in the first step.
+    release = "".join(f"setattr -unset init w:{name.replace('.', '?')} %a\n" for name in free_registers)
     depth = 48
     if miter in STATE_MITERS:
         engine = "smtbmc yices"
@@ -145,13 +150,18 @@ def state_miter(work, miter, files, mutant_module):
     lines = [f"module {miter} ("]
     lines += [f"  input logic [{len(ports[name]['bits']) - 1}:0] {escaped(name)}," for name in inputs
               if name not in ("clock", "reset", "scan_en")]
-    lines += ["  input logic core_rst_n", ");", "",
+    # The AXI half is not here, so the link that orders the core reset is free.
+    lines += ["  input logic core_rst_n,", "  input logic link", ");", "",
               "  logic core_clk = 1'b0;", "",
               "  always @($global_clock) begin", "    core_clk <= !core_clk;", "  end", "",
               "  useq_reset_rule u_core_rule (.reset_n(core_rst_n));", "",
-              "  logic core_reset;", "",
+              "  logic core_reset_sync;", "  logic core_reset;", "",
               "  useq_reset_sync u_core_reset (",
-              "    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset)",
+              "    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset_sync)",
+              "  );", "",
+              "  useq_reset_order u_core_order (",
+              "    .clock (core_clk), .reset_request (core_reset_sync), .scan_mode (1'b0), .link,",
+              "    .close_link (), .reset (core_reset)",
               "  );", ""]
     for side, name in (("gold", module), ("mutant", mutant_module)):
         lines += [f"  logic [{width - 1}:0] {escaped(side + '.' + port)};" for port, width in outputs.items()]
@@ -190,7 +200,7 @@ def main():
     for number in arguments.mutants:
         if number not in MUTANTS:
             sys.exit(f"no proof for mutant {number}")
-        miter, edits, defines, free_register = MUTANTS[number]
+        miter, edits, defines, free_registers = MUTANTS[number]
         defines = dict(defines, RESET_STEPS=arguments.reset_steps)
         work = pathlib.Path(arguments.out) / f"mutant{number}"
         shutil.rmtree(work, ignore_errors=True)
@@ -212,7 +222,7 @@ def main():
             shutil.copy(HERE / f"{miter}.sv", work / f"{miter}.sv")
         files.append(f"{miter}.sv")
 
-        (work / "proof.sby").write_text(sby_file(miter, files, defines, free_register,
+        (work / "proof.sby").write_text(sby_file(miter, files, defines, free_registers,
                                                  arguments.engine))
         result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True)

@@ -1,8 +1,10 @@
-// Two decode queues, the original and a mutant, behind one core reset synchronizer and one
-// control register block, compared at every global step. The queue's other inputs, and
-// every input of the register block, are free.
+// Two decode queues, the original and a mutant, behind one set of reset synchronizers, one
+// core reset order and one register block, compared at every global step. The queue's other
+// inputs, and the register block's inputs other than its clocks, axi_reset, core_reset and
+// close_link, are free.
 module queue_miter (
   input  logic         core_rst_n,
+  input  logic         axi_rst_n,
 
   input  logic         dec_valid,
   input  logic [95:0]  dec_packet,
@@ -11,11 +13,15 @@ module queue_miter (
   input  logic         flow_start,
 
   input  logic         axi_reset_in_core,
-  input  logic         link,
-  input  logic         request,
-  input  logic         request_write,
-  input  logic [16:2]  request_address,
-  input  logic [31:0]  request_data,
+  input  logic         s_axi_awvalid,
+  input  logic [16:0]  s_axi_awaddr,
+  input  logic         s_axi_wvalid,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_bready,
+  input  logic         s_axi_arvalid,
+  input  logic [16:0]  s_axi_araddr,
+  input  logic         s_axi_rready,
   input  logic         idle,
   input  logic [31:0]  match_read_data,
   input  logic [31:0]  override_read_data,
@@ -27,33 +33,58 @@ module queue_miter (
   input  logic [11:0]  parity_error_line
 );
 
-  // clock, two global steps a cycle
-  logic core_clk = 1'b0;
+  // Clocks, as in csr_miter
+  logic [1:0] phase = 2'd0;
 
   always @($global_clock) begin
-    core_clk <= !core_clk;
+    phase <= phase + 2'd1;
   end
 
-  useq_reset_rule u_core_rule (.reset_n(core_rst_n));
+  logic core_clk;
+  logic axi_clk;
 
+  assign core_clk = phase[0];
+  assign axi_clk = phase == 2'd1 || phase == 2'd2;
+
+  // Resets
+  useq_reset_rule u_core_rule (.reset_n(core_rst_n));
+  useq_reset_rule u_axi_rule (.reset_n(axi_rst_n));
+
+  logic core_reset_sync;
   logic core_reset;
+  logic axi_reset;
+  logic link;
+  logic close_link;
   logic run;
 
   useq_reset_sync u_core_reset (
-    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset)
+    .clock (core_clk), .reset_n (core_rst_n), .scan_mode (1'b0), .reset (core_reset_sync)
   );
 
-  // The register block is shared because the two sides can differ only through idle, which
-  // is free here.
-  useq_csr_core #(.PATCH_SLOTS (48)) u_registers (
-    .core_clk, .core_reset, .axi_reset_in_core, .scan_en (1'b0),
-    .link, .request, .request_write, .request_address, .request_data,
-    .acknowledge (), .response_error (), .response_data (),
+  useq_reset_sync u_axi_reset (
+    .clock (axi_clk), .reset_n (axi_rst_n), .scan_mode (1'b0), .reset (axi_reset)
+  );
+
+  useq_reset_order u_core_order (
+    .clock (core_clk), .reset_request (core_reset_sync), .scan_mode (1'b0), .link,
+    .close_link, .reset (core_reset)
+  );
+
+  // The register block and the reset order are shared because the two sides can differ only
+  // through idle, which is free here.
+  useq_csr #(.PATCH_SLOTS (48)) u_registers (
+    .axi_clk, .core_clk, .axi_reset, .core_reset, .close_link, .axi_reset_in_core,
+    .scan_en (1'b0),
+    .s_axi_awvalid, .s_axi_awready (), .s_axi_awaddr, .s_axi_wvalid, .s_axi_wready (),
+    .s_axi_wdata, .s_axi_wstrb, .s_axi_bvalid (), .s_axi_bready, .s_axi_bresp (),
+    .s_axi_arvalid, .s_axi_arready (), .s_axi_araddr, .s_axi_rvalid (), .s_axi_rready,
+    .s_axi_rdata (), .s_axi_rresp (),
     .run, .idle,
     .cfg_write (), .cfg_address (), .cfg_write_data (), .match_read_data, .override_read_data,
     .mem_request (), .mem_write (), .mem_patch (), .mem_line (), .mem_write_line (),
     .mem_read_line, .mem_read_valid,
-    .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line
+    .stack_overflow, .stack_underflow, .parity_error_count, .parity_error_line,
+    .link
   );
 
   logic         gold_ready;
@@ -85,6 +116,10 @@ module queue_miter (
     .head_valid (mutant_head_valid), .head_address (mutant_head_address),
     .head_packet (mutant_head_packet), .empty (mutant_empty)
   );
+
+  // The mutated register and its original start from the same free value, so that the two
+  // sides run alike until the first core reset.
+  initial assume (gold_ready == mutant_ready);
 
   // dec_ready at the port is gated by the reset pin, as in the top level
   always @* begin
