@@ -105,6 +105,7 @@ module useq_tb;
   // programs step at 15/16, so that nothing races a clock edge.
   int period_ps;
   longint cycle;
+  longint cycle_start;
   event core_drive;
   event core_middle;
   event core_sample;
@@ -123,6 +124,7 @@ module useq_tb;
     #(period_ps / 2);
     forever begin
       cycle = cycle + 1;
+      cycle_start = $time;
       core_clk = 1;
       axi_clk = !cycle[0];
       #(period_ps / 2);
@@ -205,6 +207,8 @@ module useq_tb;
   longint core_reset_cycle;
   longint core_release_cycle;
   longint axi_release_cycle;
+  bit core_reset_near;
+  bit core_release_near;
 
   // figures
   logic [11:0] straight_keys [$];
@@ -246,6 +250,32 @@ module useq_tb;
   function automatic bit timing_exact();
     return exact_timing && cycle >= relax_until && alloc_mode == ALLOC_PROMPT && alloc_delay <= 1 &&
            run_one && cycle >= run_one_since;
+  endfunction
+
+  // Core reset edges are numbered like cycles: edge k starts cycle k, and axi_clk rises on the
+  // even ones. C1 is the first core edge after the assertion, A the first axi_clk edge after C1,
+  // and the port opens at the first axi_clk edge after R4. An assertion or release in the last
+  // eighth of a cycle may count from one edge later, and late picks that reading.
+  function automatic longint axi_edge_after(longint clock_edge);
+    return clock_edge + (clock_edge[0] ? 1 : 2);
+  endfunction
+
+  function automatic longint reset_edge_a(bit late);
+    return axi_edge_after(core_reset_cycle + 1 + longint'(late));
+  endfunction
+
+  function automatic longint reset_edge_open(bit late);
+    return axi_edge_after(core_release_cycle + 4 + longint'(late));
+  endfunction
+
+  function automatic bit near_next_edge();
+    return $time - cycle_start > period_ps - period_ps / 8;
+  endfunction
+
+  // readies low from after A to the edge that opens the port
+  function automatic bit port_closed(longint clock_edge);
+    return clock_edge > reset_edge_a(core_reset_near) &&
+           (core_release_cycle < core_reset_cycle || clock_edge <= reset_edge_open(0));
   endfunction
 
   function automatic bit sequencer_idle();
@@ -415,8 +445,9 @@ module useq_tb;
     if (!core_rst_n) begin
       if (checking && dec_ready !== 1'b0)
         fail("dec_ready high while core_rst_n is asserted");
-      if (checking && cycle >= core_reset_cycle + 3 && alloc_valid !== 4'b0)
-        fail("alloc_valid set during core reset");
+      if (checking && cycle >= reset_edge_a(core_reset_near) + 2 && alloc_valid !== 4'b0)
+        fail($sformatf("alloc_valid=%b after the core logic took the reset at cycle %0d", alloc_valid,
+                       reset_edge_a(core_reset_near) + 2));
     end else if (checking) begin
       // acceptance
       if (dec_valid && dec_ready) begin
@@ -517,8 +548,11 @@ module useq_tb;
       b_pending = 0;
       r_pending = 0;
     end else if (checking) begin
-      if (!core_rst_n && cycle >= core_reset_cycle + 6 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
-        fail("AXI ready output high two AXI cycles into a core reset");
+      if (port_closed(cycle + 1) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+        fail($sformatf("AXI ready aw/w/ar=%b%b%b before the axi_clk edge of cycle %0d, after A at %0d, %s",
+                       s_axi_awready, s_axi_wready, s_axi_arready, cycle + 1, reset_edge_a(core_reset_near),
+                       core_release_cycle < core_reset_cycle ? "with core_rst_n asserted" :
+                                                               $sformatf("before the port opens at %0d", reset_edge_open(0))));
 
       // responses only for accepted requests, held until taken
       if (s_axi_bvalid && axi_b_seen >= axi_writes_accepted)
@@ -562,6 +596,8 @@ module useq_tb;
     bit done;
     bit aborted;
     longint accepted;
+    longint data_accepted;
+    longint shown;
     logic [1:0] response;
   endclass
 
@@ -616,6 +652,7 @@ module useq_tb;
       data_done = 0;
       t.aborted = 0;
       t.response = 2'bxx;
+      t.shown = NEVER;
       steps = 0;
 
       // address and data
@@ -634,8 +671,10 @@ module useq_tb;
           address_done = 1;
           t.accepted = cycle;
         end
-        if (s_axi_wvalid && s_axi_wready)
+        if (s_axi_wvalid && s_axi_wready) begin
           data_done = 1;
+          t.data_accepted = cycle;
+        end
         steps++;
         if (steps > 4000)
           fail($sformatf("AXI write to %h not accepted", t.address));
@@ -651,6 +690,8 @@ module useq_tb;
       while (!t.aborted) begin
         s_axi_bready = steps >= response_wait;
         @(axi_sample);
+        if (axi_rst_n && s_axi_bvalid && t.shown == NEVER)
+          t.shown = cycle;
         if (!axi_rst_n) begin
           t.aborted = 1;
         end else if (s_axi_bvalid && s_axi_bready) begin
@@ -691,6 +732,7 @@ module useq_tb;
       t.aborted = 0;
       t.response = 2'bxx;
       t.data = 'x;
+      t.shown = NEVER;
       steps = 0;
 
       // address
@@ -719,6 +761,8 @@ module useq_tb;
       while (!t.aborted) begin
         s_axi_rready = steps >= response_wait;
         @(axi_sample);
+        if (axi_rst_n && s_axi_rvalid && t.shown == NEVER)
+          t.shown = cycle;
         if (!axi_rst_n) begin
           t.aborted = 1;
         end else if (s_axi_rvalid && s_axi_rready) begin
@@ -792,6 +836,8 @@ module useq_tb;
   endtask
 
   longint raw_accepted;
+  longint raw_data_accepted;
+  longint raw_shown;
 
   task automatic axi_write_raw(input logic [16:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                output logic [1:0] response, output bit aborted);
@@ -802,6 +848,8 @@ module useq_tb;
     response = t.response;
     aborted = t.aborted;
     raw_accepted = t.accepted;
+    raw_data_accepted = t.data_accepted;
+    raw_shown = t.shown;
   endtask
 
   task automatic axi_read_raw(input logic [16:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -814,6 +862,7 @@ module useq_tb;
     response = t.response;
     aborted = t.aborted;
     raw_accepted = t.accepted;
+    raw_shown = t.shown;
   endtask
 
   task automatic set_run(bit value);
@@ -945,6 +994,7 @@ module useq_tb;
   task automatic assert_core_reset();
     core_rst_n = 0;
     core_reset_cycle = cycle;
+    core_reset_near = near_next_edge();
     if (trace)
       $display("cycle %0d: core_rst_n asserted", cycle);
     model.cold_reset();
@@ -964,10 +1014,62 @@ module useq_tb;
   task automatic release_core_reset();
     core_rst_n = 1;
     core_release_cycle = cycle;
+    core_release_near = near_next_edge();
     if (trace)
       $display("cycle %0d: core_rst_n released", cycle);
     recover_until = cycle + 12;
   endtask
+
+  // Transfers across a core reset, from the edges at which the first and the last half were
+  // taken and the response was shown (a read has one half). NORMAL is the outcome without the
+  // reset, and CLOSED a half taken while the port was closed.
+  typedef enum {OUTCOME_NORMAL, OUTCOME_SLVERR, OUTCOME_EITHER, OUTCOME_CLOSED} outcome_t;
+
+  function automatic outcome_t reset_outcome(bit write, longint first, longint last, longint shown,
+                                             bit late_assert, bit late_release);
+    longint c1;
+    longint a;
+    c1 = core_reset_cycle + 1 + longint'(late_assert);
+    a = axi_edge_after(c1);
+    if (shown < a || first > reset_edge_open(late_release))
+      return OUTCOME_NORMAL;
+    if (last <= a) begin
+      // A write may have been carried out by C1 only when both halves were taken before it.
+      // A read whose response shows at A itself may carry either answer.
+      if (write)
+        return last < c1 ? OUTCOME_EITHER : OUTCOME_SLVERR;
+      return shown == a ? OUTCOME_EITHER : OUTCOME_SLVERR;
+    end
+    if (first <= a && last > reset_edge_open(late_release))
+      return OUTCOME_SLVERR;
+    return OUTCOME_CLOSED;
+  endfunction
+
+  function automatic bit outcome_fits(outcome_t outcome, bit read, logic [1:0] response, logic [31:0] data,
+                                      logic [1:0] normal_response, logic [31:0] normal_data);
+    bit normal;
+    bit refused;
+    normal = response === normal_response &&
+             (!read || data === (normal_response == RESP_OKAY ? normal_data : 32'h0));
+    refused = response === RESP_SLVERR && (!read || data === 32'h0);
+    case (outcome)
+      OUTCOME_NORMAL: return normal;
+      OUTCOME_SLVERR: return refused;
+      OUTCOME_EITHER: return normal || refused;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A transfer across the last core reset, under any reading of its edges.
+  function automatic bit fits_reset(bit write, longint first, longint last, longint shown, logic [1:0] response,
+                                    logic [31:0] data, logic [1:0] normal_response, logic [31:0] normal_data);
+    for (int late_assert = 0; late_assert <= int'(core_reset_near); late_assert++)
+      for (int late_release = 0; late_release <= int'(core_release_near); late_release++)
+        if (outcome_fits(reset_outcome(write, first, last, shown, late_assert[0], late_release[0]), !write,
+                         response, data, normal_response, normal_data))
+          return 1;
+    return 0;
+  endfunction
 
   task automatic start_up();
     logic [31:0] data;
@@ -977,6 +1079,7 @@ module useq_tb;
     core_rst_n = 0;
     axi_rst_n = 0;
     core_reset_cycle = 0;
+    core_reset_near = 0;
     run_zero = 1;
     run_zero_since = 0;
     cycles(8);
@@ -2252,6 +2355,8 @@ module useq_tb;
     logic [1:0] response;
     logic [31:0] data;
     bit aborted;
+    longint first;
+    longint last;
 
     start_up();
     build_typical();
@@ -2310,19 +2415,21 @@ module useq_tb;
         end
         assert_core_reset();
         alloc_garbage = 1;
-        while (cycle < core_reset_cycle + 14)
+        while (cycle < core_reset_cycle + 16)
           @(core_tick);
-        alloc_garbage = 0;
-        cycles(2);
         @(core_middle);
         release_core_reset();
+
+        // Credits driven up to cycle R4 - 1 reach the core logic by R4, while it is still in reset.
+        while (cycle < core_release_cycle + 3)
+          @(core_tick);
+        alloc_garbage = 0;
       end
     join
-    if (raw_accepted < core_reset_cycle ? !(response == RESP_OKAY && data == 32'h3) && !(response == RESP_SLVERR && data == 32'h0) :
-        raw_accepted <= core_release_cycle ? !(response == RESP_SLVERR && data == 32'h0) :
-        !(response == RESP_OKAY && data == 32'h0))
-      fail($sformatf("AXI read accepted in cycle %0d across a core reset from %0d to %0d: response %b data %h",
-                     raw_accepted, core_reset_cycle, core_release_cycle, response, data));
+    if (!fits_reset(0, raw_accepted + 1, raw_accepted + 1, raw_shown - 1, response, data, RESP_OKAY,
+                    raw_accepted + 1 > reset_edge_open(0) ? 32'h0 : 32'h3))
+      fail($sformatf("AXI read taken at the edge of cycle %0d and shown at %0d, across a core reset from %0d to %0d: response %b data %h",
+                     raw_accepted + 1, raw_shown - 1, core_reset_cycle, core_release_cycle, response, data));
     axi_response_hold = 0;
 
     // the first access after the reset waits and completes
@@ -2369,13 +2476,16 @@ module useq_tb;
         @(core_middle);
         assert_core_reset();
         send(make_packet(any_typical_key()));
-        cycles(6);
+        cycles(8);
         @(core_middle);
         release_core_reset();
       end
     join
-    if (response != RESP_OKAY && response != RESP_SLVERR)
-      fail($sformatf("AXI write across a core reset: response %b", response));
+    first = (raw_accepted < raw_data_accepted ? raw_accepted : raw_data_accepted) + 1;
+    last = (raw_accepted < raw_data_accepted ? raw_data_accepted : raw_accepted) + 1;
+    if (aborted || !fits_reset(1, first, last, raw_shown - 1, response, 0, RESP_OKAY, 0))
+      fail($sformatf("AXI write with halves taken at the edges of cycles %0d and %0d and shown at %0d, across a core reset from %0d to %0d: response %b",
+                     first, last, raw_shown - 1, core_reset_cycle, core_release_cycle, response));
     axi_read(STATUS_ADDR);
     cycles(10);
     axi_read(MATCH_BASE + 17'(8 * 6));
@@ -2753,6 +2863,8 @@ module useq_tb;
     core_reset_cycle = 0;
     core_release_cycle = NEVER;
     axi_release_cycle = NEVER;
+    core_reset_near = 0;
+    core_release_near = 0;
     branch_cycle = NEVER;
     straight_uops = 0;
     straight_cycles = 0;
