@@ -209,6 +209,7 @@ module useq_tb;
   longint axi_release_cycle;
   bit core_reset_near;
   bit core_release_near;
+  bit port_recording;
 
   // figures
   logic [11:0] straight_keys [$];
@@ -548,7 +549,8 @@ module useq_tb;
       b_pending = 0;
       r_pending = 0;
     end else if (checking) begin
-      if (port_closed(cycle + 1) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+      // core_reset_port checks the same edges itself, and counts the handshakes
+      if (!port_recording && port_closed(cycle + 1) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
         fail($sformatf("AXI ready aw/w/ar=%b%b%b before the axi_clk edge of cycle %0d, after A at %0d, %s",
                        s_axi_awready, s_axi_wready, s_axi_arready, cycle + 1, reset_edge_a(core_reset_near),
                        core_release_cycle < core_reset_cycle ? "with core_rst_n asserted" :
@@ -1057,6 +1059,23 @@ module useq_tb;
       OUTCOME_SLVERR: return refused;
       OUTCOME_EITHER: return normal || refused;
       default: return 0;
+    endcase
+  endfunction
+
+  function automatic string response_name(logic [1:0] response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_SLVERR: return "SLVERR";
+      default: return $sformatf("%b", response);
+    endcase
+  endfunction
+
+  function automatic string outcome_text(outcome_t outcome, logic [1:0] normal_response);
+    case (outcome)
+      OUTCOME_NORMAL: return response_name(normal_response);
+      OUTCOME_SLVERR: return "SLVERR";
+      OUTCOME_EITHER: return {response_name(normal_response), " or SLVERR"};
+      default: return "no handshake while the port is closed";
     endcase
   endfunction
 
@@ -2492,6 +2511,353 @@ module useq_tb;
     set_run(1);
   endtask
 
+  // core reset at the AXI port
+
+  typedef struct {
+    int closed;
+    int taken_at_a;
+    int answered_at_a;
+    int refused;
+    int carried;
+    int split;
+  } port_counts_t;
+
+  bit port_traffic;
+  bit port_master_done;
+  int port_lag;
+  longint port_ar [$];
+  longint port_aw [$];
+  longint port_w [$];
+  longint port_r [$];
+  logic [1:0] port_r_response [$];
+  logic [31:0] port_r_data [$];
+  longint port_b [$];
+  logic [1:0] port_b_response [$];
+  logic [2:0] port_readies [longint];
+  logic [3:0] port_slots [longint];
+  port_counts_t port_total;
+
+  always @(core_sample)
+    if (port_recording)
+      port_slots[cycle] = alloc_valid;
+
+  // The master keeps a CONFIG read and a PERR_COUNT write on offer and offers the next as soon
+  // as one is taken, with bready and rready high. Once told to stop, each valid stays up until
+  // its handshake, as AXI requires, and the write channels until they pair. With a lag, the data
+  // of a write waits that many AXI cycles after its address is taken, and the next read as long
+  // after the last read's response, so that the slave sits empty on W and AR at times.
+  task automatic port_master();
+    int steps;
+    bit ar_on;
+    bit aw_on;
+    bit w_on;
+    port_master_done = 0;
+    ar_on = 1;
+    aw_on = 1;
+    w_on = 1;
+    steps = 0;
+    @(axi_drive);
+    s_axi_araddr = CONFIG_ADDR;
+    s_axi_awaddr = PERR_COUNT_ADDR;
+    s_axi_wdata = axi_rnd.next();
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    while (ar_on || aw_on || w_on || port_r.size() < port_ar.size() || port_b.size() < port_aw.size()) begin
+      longint clock_edge;
+      if (port_lag > 0) begin
+        w_on = port_aw.size() > port_w.size() && cycle + 2 >= port_aw[port_w.size()] + 2 * port_lag;
+        ar_on |= port_traffic && port_r.size() == port_ar.size() &&
+                 (port_r.size() == 0 || cycle + 2 >= port_r[$] + 2 * port_lag);
+      end
+      s_axi_arvalid = ar_on;
+      s_axi_awvalid = aw_on;
+      s_axi_wvalid = w_on;
+      @(axi_sample);
+      clock_edge = cycle + 1;
+      port_readies[clock_edge] = {s_axi_awready, s_axi_wready, s_axi_arready};
+      if (s_axi_rvalid) begin
+        port_r.push_back(cycle - 1);
+        port_r_response.push_back(s_axi_rresp);
+        port_r_data.push_back(s_axi_rdata);
+      end
+      if (s_axi_bvalid) begin
+        port_b.push_back(cycle - 1);
+        port_b_response.push_back(s_axi_bresp);
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        port_ar.push_back(clock_edge);
+        ar_on = port_traffic && port_lag == 0;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        port_aw.push_back(clock_edge);
+        aw_on = port_traffic || port_aw.size() < port_w.size();
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        port_w.push_back(clock_edge);
+        w_on = port_traffic || port_w.size() < port_aw.size();
+      end
+      steps++;
+      if (steps > 2000)
+        fail($sformatf("core reset port traffic still open after %0d AXI cycles: %0d reads and %0d responses, %0d addresses, %0d data and %0d responses",
+                       steps, port_ar.size(), port_r.size(), port_aw.size(), port_w.size(), port_b.size()));
+      @(axi_drive);
+      if (port_w.size() > 0 && port_w[$] == clock_edge)
+        s_axi_wdata = axi_rnd.next();
+    end
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    port_master_done = 1;
+  endtask
+
+  function automatic string edge_list(longint edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, $sformatf(" %0d", edges[i])};
+    return text;
+  endfunction
+
+  function automatic string port_edges(string channel, longint edges [$], longint low, longint high);
+    string text;
+    text = "";
+    foreach (edges[i])
+      if (edges[i] > low && edges[i] <= high)
+        text = {text, $sformatf(", %s at cycle %0d", channel, edges[i])};
+    return text;
+  endfunction
+
+  // Everything that the last reset did wrong under one reading of its edges, and what it met.
+  function automatic void port_problems(bit late_assert, bit late_release, output string problems [$],
+                                        output port_counts_t counts);
+    longint c1;
+    longint a;
+    longint take;
+    longint r4;
+    longint opened;
+    string handshakes;
+    logic [31:0] config_value;
+    int writes;
+    bit read_after;
+    bit write_after;
+    c1 = core_reset_cycle + 1 + longint'(late_assert);
+    a = axi_edge_after(c1);
+    take = a + 2;
+    r4 = core_release_cycle + 4 + longint'(late_release);
+    opened = reset_edge_open(late_release);
+    config_value = {16'b0, 8'(ALLOC_CREDITS), 8'(model.patch_slots)};
+    problems.delete();
+    counts = '{default: 0};
+
+    // handshakes and readies while the port is closed
+    handshakes = {port_edges("AR", port_ar, a, opened), port_edges("AW", port_aw, a, opened),
+                  port_edges("W", port_w, a, opened)};
+    foreach (port_ar[i])
+      counts.closed += int'(port_ar[i] > a && port_ar[i] <= opened);
+    foreach (port_aw[i])
+      counts.closed += int'(port_aw[i] > a && port_aw[i] <= opened);
+    foreach (port_w[i])
+      counts.closed += int'(port_w[i] > a && port_w[i] <= opened);
+    if (counts.closed > 0)
+      problems.push_back($sformatf("handshakes after A (cycle %0d) before the port opened (cycle %0d): %0d, %s",
+                                   a, opened, counts.closed, handshakes.substr(2, handshakes.len() - 1)));
+    for (longint clock_edge = a + 2; clock_edge <= opened; clock_edge += 2)
+      if (!port_readies.exists(clock_edge))
+        problems.push_back($sformatf("readies not recorded for the edge of cycle %0d", clock_edge));
+      else if (port_readies[clock_edge] !== 3'b000)
+        problems.push_back($sformatf("ready aw/w/ar=%b before the edge of cycle %0d", port_readies[clock_edge],
+                                     clock_edge));
+
+    // slots from the edge that takes the reset to R4
+    for (longint k = take; k <= r4; k++)
+      if (!port_slots.exists(k))
+        problems.push_back($sformatf("alloc_valid not recorded in cycle %0d", k));
+      else if (port_slots[k] !== 4'b0)
+        problems.push_back($sformatf("alloc_valid=%b in cycle %0d, after the core logic took the reset at %0d",
+                                     port_slots[k], k, take));
+
+    // responses, in the order of their requests
+    if (port_r.size() != port_ar.size())
+      problems.push_back($sformatf("%0d reads taken and %0d answered", port_ar.size(), port_r.size()));
+    read_after = 0;
+    foreach (port_r[i])
+      if (i < port_ar.size()) begin
+        outcome_t outcome;
+        outcome = reset_outcome(0, port_ar[i], port_ar[i], port_r[i], late_assert, late_release);
+        if (outcome != OUTCOME_CLOSED && !outcome_fits(outcome, 1, port_r_response[i], port_r_data[i], RESP_OKAY,
+                                                       config_value))
+          problems.push_back($sformatf("CONFIG read taken at cycle %0d, answered at %0d: %s %h, expected %s",
+                                       port_ar[i], port_r[i], response_name(port_r_response[i]), port_r_data[i],
+                                       outcome_text(outcome, RESP_OKAY)));
+        counts.taken_at_a += int'(port_ar[i] == a);
+        counts.answered_at_a += int'(port_r[i] == a);
+        counts.refused += int'(port_r[i] >= a && port_r_response[i] == RESP_SLVERR);
+        read_after |= port_ar[i] > opened;
+      end
+    writes = port_aw.size() < port_w.size() ? port_aw.size() : port_w.size();
+    if (port_aw.size() != port_w.size() || port_b.size() != writes)
+      problems.push_back($sformatf("%0d write addresses and %0d data taken, %0d answered", port_aw.size(),
+                                   port_w.size(), port_b.size()));
+    write_after = 0;
+    foreach (port_b[i])
+      if (i < writes) begin
+        outcome_t outcome;
+        longint first;
+        longint last;
+        first = port_aw[i] < port_w[i] ? port_aw[i] : port_w[i];
+        last = port_aw[i] < port_w[i] ? port_w[i] : port_aw[i];
+        outcome = reset_outcome(1, first, last, port_b[i], late_assert, late_release);
+        if (outcome != OUTCOME_CLOSED && !outcome_fits(outcome, 0, port_b_response[i], 0, RESP_OKAY, 0))
+          problems.push_back($sformatf("PERR_COUNT write taken at cycles %0d (AW) and %0d (W), answered at %0d: %s, expected %s",
+                                       port_aw[i], port_w[i], port_b[i], response_name(port_b_response[i]),
+                                       outcome_text(outcome, RESP_OKAY)));
+        counts.taken_at_a += int'(port_aw[i] == a) + int'(port_w[i] == a);
+        counts.answered_at_a += int'(port_b[i] == a);
+        counts.refused += int'(port_b[i] >= a && port_b_response[i] == RESP_SLVERR);
+        counts.carried += int'(port_b[i] >= a && last <= a && port_b_response[i] == RESP_OKAY);
+        counts.split += int'(first <= a && last > opened);
+        write_after |= first > opened;
+      end
+
+    // The master offers both all along, so the first of each after the release waited for the readies.
+    if (!read_after)
+      problems.push_back($sformatf("no read taken after the port opened at cycle %0d", opened));
+    if (!write_after)
+      problems.push_back($sformatf("no whole write taken after the port opened at cycle %0d", opened));
+  endfunction
+
+  // one reset under traffic
+  task automatic port_reset(int index, bit odd, int offset_ps, int hold, int settle, int lag);
+    longint seen;
+    string problems [$];
+    string reading;
+    port_counts_t counts;
+    bit passed;
+
+    // RUN, LOCK and an override enable for the reset to clear, and flows running into it
+    set_override(index % OVERRIDES, 12'hA00 + 12'(index), store_address(pla_line(0), index % 4), 1);
+    axi_write(CTRL_ADDR, 32'h3);
+    for (int i = 0; i < 3; i++)
+      send(make_packet(long_keys[i % 2]));
+    seen = windows;
+    while (windows == seen || decode_queue.size() > 0)
+      @(core_tick);
+
+    // traffic
+    port_ar.delete();
+    port_aw.delete();
+    port_w.delete();
+    port_r.delete();
+    port_r_response.delete();
+    port_r_data.delete();
+    port_b.delete();
+    port_b_response.delete();
+    port_readies.delete();
+    port_slots.delete();
+    port_lag = lag;
+    port_traffic = 1;
+    port_recording = 1;
+    fork
+      port_master();
+    join_none
+    repeat (settle)
+      @(axi_sample);
+
+    // the reset
+    @(core_tick);
+    if (cycle[0] == odd)
+      @(core_tick);
+    #(period_ps - period_ps * 15 / 16 + offset_ps);
+    assert_core_reset();
+    #(hold * period_ps);
+    release_core_reset();
+
+    while (cycle < reset_edge_open(1) + 16)
+      @(core_tick);
+    port_traffic = 0;
+    while (!port_master_done)
+      @(core_tick);
+    port_recording = 0;
+    if (trace) begin
+      $display("reads taken%s, answered%s", edge_list(port_ar), edge_list(port_r));
+      $display("addresses taken%s, data taken%s, answered%s", edge_list(port_aw), edge_list(port_w),
+               edge_list(port_b));
+    end
+
+    // any reading of the edges that fits passes
+    passed = 0;
+    for (int late_assert = 0; late_assert <= int'(core_reset_near) && !passed; late_assert++)
+      for (int late_release = 0; late_release <= int'(core_release_near) && !passed; late_release++) begin
+        string found [$];
+        port_counts_t met;
+        port_problems(late_assert[0], late_release[0], found, met);
+        if (found.size() == 0 || (late_assert == 0 && late_release == 0)) begin
+          problems = found;
+          counts = met;
+          reading = $sformatf("C1 %0d, A %0d, R1 %0d, open %0d", core_reset_cycle + 1 + late_assert,
+                              reset_edge_a(late_assert[0]), core_release_cycle + 1 + late_release,
+                              reset_edge_open(late_release[0]));
+        end
+        passed = found.size() == 0;
+      end
+    $display("core reset %0d: %0d ps into cycle %0d, held %0d; %s; handshakes after A %0d; at A %0d taken, %0d answered; %0d SLVERR, %0d writes OKAY from A on, %0d split writes",
+             index, offset_ps, core_reset_cycle, hold, reading, counts.closed, counts.taken_at_a, counts.answered_at_a,
+             counts.refused, counts.carried, counts.split);
+    if (!passed) begin
+      foreach (problems[i])
+        $display("  %s", problems[i]);
+      fail($sformatf("core reset %0d (%0d ps into cycle %0d; %s): %s", index, offset_ps, core_reset_cycle, reading,
+                     problems[0]));
+    end
+    port_total.taken_at_a += counts.taken_at_a;
+    port_total.answered_at_a += counts.answered_at_a;
+    port_total.refused += counts.refused;
+    port_total.carried += counts.carried;
+    port_total.split += counts.split;
+
+    // the core logic was reset
+    axi_read(CTRL_ADDR);
+    axi_read(STATUS_ADDR);
+    axi_read(OVR_BASE + 17'(8 * (index % OVERRIDES)));
+    axi_read(PERR_COUNT_ADDR);
+  endtask
+
+  task automatic test_core_reset_port();
+    int offsets [4];
+    int index;
+    start_up();
+    build_typical();
+    load_image();
+    port_total = '{default: 0};
+
+    // just after the edge, a third in, just after the middle, and 20 ps before the next edge
+    offsets = '{15, period_ps / 3, period_ps / 2 + 20, period_ps - 20};
+    index = 0;
+    for (int settle = 0; settle < 8; settle++)
+      for (int odd = 0; odd < 2; odd++)
+        foreach (offsets[i])
+          port_reset(index++, odd[0], offsets[i], 8, settle, 0);
+    port_reset(index++, 1, offsets[1], 21, 0, 0);
+    port_reset(index++, 0, offsets[3], 40, 1, 0);
+
+    // Write data late after its address, so that a reset can part them, and reads late after
+    // the last response, so that the slave holds no read at times.
+    for (int lag = 1; lag <= 3; lag += 2)
+      for (int settle = 0; settle < 6; settle++)
+        for (int odd = 0; odd < 2; odd++)
+          port_reset(index++, odd[0], offsets[(settle + odd) % 4], 8, settle, lag);
+
+    $display("core resets at the port: %0d; at A %0d taken, %0d answered; %0d SLVERR, %0d writes OKAY from A on, %0d split writes",
+             index, port_total.taken_at_a, port_total.answered_at_a, port_total.refused, port_total.carried,
+             port_total.split);
+    if (port_total.taken_at_a == 0 || port_total.answered_at_a == 0 || port_total.refused == 0 ||
+        port_total.carried == 0 || port_total.split == 0)
+      $fatal(1, "core_reset_port: a case never met, so its check never ran");
+  endtask
+
   // AXI reset alone
 
   task automatic axi_reset_pulse(int delay);
@@ -2810,6 +3176,7 @@ module useq_tb;
       "parity": test_parity();
       "axi": test_axi();
       "core_reset": test_core_reset();
+      "core_reset_port": test_core_reset_port();
       "axi_reset": test_axi_reset();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2865,6 +3232,8 @@ module useq_tb;
     axi_release_cycle = NEVER;
     core_reset_near = 0;
     core_release_near = 0;
+    port_traffic = 0;
+    port_recording = 0;
     branch_cycle = NEVER;
     straight_uops = 0;
     straight_cycles = 0;
