@@ -66,14 +66,15 @@ modes = ["func"]
 gated_by = ["scan_mode"]
 reason = "the synchronized AXI reset enters the core domain through the two-stage synchronizer u_axi_reset_in_core, behind the scan-mode bypass of its reset synchronizer"
 
-# The raw resets reach the synchronously reset registers only through the scan-mode bypass of the
-# reset synchronizers, which functional mode holds off. Synthesis merged each bypass multiplexer
+# The raw AXI reset reaches the AXI-domain registers only through the scan-mode bypass of its
+# reset synchronizer, which functional mode holds off. Synthesis merged the bypass multiplexer
 # into consensus gates (OA222) whose redundant term keeps a structural path from the reset pin.
+# The core reset's bypass passes the core reset order, and no such path is left from core_rst_n.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
+from = ["axi_rst_n"]
 modes = ["func"]
-reason = "functional mode holds scan_mode at 0, so the synchronous resets come from the synchronizers alone, and the remaining paths through the merged bypass multiplexers carry no reset in that mode"
+reason = "functional mode holds scan_mode at 0, so the AXI domain's synchronous resets come from its synchronizer alone, and the remaining paths through the merged bypass multiplexers carry no reset in that mode"
 
 # Power on the workload's traffic, after the loading of the stores
 [power]
