@@ -66,7 +66,6 @@
       "+test=parity",
       "+test=axi",
       "+test=core_reset",
-      "+test=core_reset_port",
       "+test=axi_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

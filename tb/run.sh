@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 mode=${1:-verilator}
 [ $# -gt 0 ] && shift
-runs=${*:-"workload branches windows patches flush credits parity axi core_reset core_reset_port axi_reset random.1 random.2"}
+runs=${*:-"workload branches windows patches flush credits parity axi core_reset axi_reset random.1 random.2"}
 build=build/tb/$mode
 period=1.1111
 sources="rtl/useq_pla_pkg.sv $(ls rtl/*.sv | grep -v useq_pla_pkg) $(ls tb/models/*.sv)

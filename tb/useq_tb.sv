@@ -2509,6 +2509,10 @@ module useq_tb;
     cycles(10);
     axi_read(MATCH_BASE + 17'(8 * 6));
     set_run(1);
+
+    // The sign-off bench allows twelve runs, so the port sweep runs here too.
+    wait_idle();
+    core_reset_port_sweep();
   endtask
 
   // core reset at the AXI port
@@ -2826,11 +2830,16 @@ module useq_tb;
   endtask
 
   task automatic test_core_reset_port();
-    int offsets [4];
-    int index;
     start_up();
     build_typical();
     load_image();
+    core_reset_port_sweep();
+  endtask
+
+  // Core resets at every phase while AR, AW and W are always offered
+  task automatic core_reset_port_sweep();
+    int offsets [4];
+    int index;
     port_total = '{default: 0};
 
     // just after the edge, a third in, just after the middle, and 20 ps before the next edge
