@@ -17,7 +17,10 @@ Allocation returns one credit for every slot that it received, whether it keeps 
 drops it, and it keeps that duty across its own warm reset. A warm reset that forgot the credits
 owed would leave the sequencer's counter short for good, and at 0 the sequencer stops.
 ``core_rst_n`` is the cold reset of the whole core and resets allocation too, so the sequencer
-restarts its counter at 32 and ignores ``alloc_credit`` while the reset is active.
+restarts its counter at 32 and ignores ``alloc_credit`` while the reset is active. The sequencer
+runs on for four or five core cycles after ``core_rst_n`` asserts, until its AXI port has
+closed, and the slots that it shows then are undefined, so allocation must discard whatever it
+receives while ``core_rst_n`` is active.
 
 Decoders and back end
 ---------------------
@@ -36,18 +39,26 @@ balanced against each other at the level above, because the request handshake be
 domains is timed as synchronous paths. ``axi_rst_n`` must be shared with the AXI4-Lite master.
 The slave's ready and valid outputs are registers that fall at the first ``axi_clk`` edge after
 the reset asserts, and the AXI protocol leaves a transfer in that cycle to the reset of both
-ends.
+ends. A core reset closes the AXI port before the core logic takes it. The ready outputs fall at
+the first ``axi_clk`` edge after the first ``core_clk`` edge of the reset, the core logic takes
+the reset two core edges later, and on release the readies rise only after the core logic has
+left it (interface specification, Resets). Both clocks must run while either reset is held.
 
 The reset pins carry no input delay. Every path from them is bounded by one core period at each
 speed grade (1,111.1 ps and 1,066.7 ps). For ``dec_ready``, which ``core_rst_n`` gates after its
 register, the bound includes the decode output budget of 40%, so the block takes at most 60% of
 a core period from the pin to ``dec_ready``. A reset that must keep a macro-op from being handed
-over at a given edge must reach the pin at least that long before it. Through the
-synchronizers' asynchronous clears the bound also reaches the synchronous reset inputs of every
-register, so every register has taken the reset by the first edge that comes a full core period
-after the pin falls. On the layouts of release 1.0 sign-off reads 393.0 ps of slack on the
-``dec_ready`` path at the slow corner at 900 MHz and 366.3 ps at 937.5 MHz, and at least 528 ps
-on the register ends (``runs/2026-12-23-closure.rst``).
+over at a given edge must reach the pin at least that long before it. The bound also runs
+through the synchronizers' asynchronous clears, which the functional SDC times by enabling the
+timer's preset and clear arcs (``sta_preset_clear_arcs_enabled``), to the first register of the
+core reset order and to the synchronous reset inputs of every AXI-domain register and of the
+AXI reset's synchronizer in the core domain. Each of them takes an assertion by the first edge
+that comes a full core period after the pin falls. The core logic takes its reset from the
+order's second register, on ``core_clk`` paths. A level above that times these pins must enable
+the same arcs, and the views' functional SDC sets the variable for that. On the layouts of
+release 1.1, with sign-off's parasitics at the slow corner, the slack is 334.3 ps on
+``dec_ready``, 653.5 ps on the order's first register and at least 291.7 ps on the AXI side at
+900 MHz, and 307.7, 609.1 and 247.3 ps at 937.5 MHz (``runs/2026-12-23-core-reset-order.rst``).
 
 Scan
 ----
@@ -66,8 +77,8 @@ and the SDC of each mode. ``make views-check`` (part of ``make signoff``) reads 
 Liberty files and fails unless every delay arc, interpolated at common index points, is slower
 at the slow corner than at the typical one and slower there than at the fast one, so that a
 fast view carrying slow delays, which would hide hold misses at the level above, cannot pass.
-On the layouts of release 1.0 sign-off reads 14.0 ps of hold at the fast corner in both modes
-and 33.3 ps in scan shift at the slow corner (``runs/2026-12-23-release-1.0.rst``). Flat timing
+On the layouts of release 1.1 sign-off reads 13.1 ps of hold at the fast corner in both modes
+and 30.8 ps in scan shift at the slow corner (``runs/2026-12-23-core-reset-order.rst``). Flat timing
 at the level above usually reads a few picoseconds less hold than the block alone, so it should
 still close without repair inside the block.
 
@@ -90,17 +101,17 @@ own drop on top of it, since the drops add.
 
 The abstract LEF (``useq.lef``) tells the core's router which tracks it may use. M1 to M6, M8
 and M9 are closed over the whole block. M7 is given as drawn, with the power grid's pads, the
-signal wires and the via landings each as a rectangle of its own (10,459 in both view sets), so
-the 1,593 reserved tracks are open from edge to edge. The reservation itself stays in the
+signal wires and the via landings each as a rectangle of its own (10,232 in both view sets of
+release 1.1), so the 1,594 reserved tracks are open from edge to edge. The reservation itself stays in the
 layout database and is left out of the abstract. ``make views-check`` and ``make
 eco-views-check`` read each set's abstract with the routing blockages of its layout. They fail
 if any M7 rectangle, obstruction or pin, overlaps a reserved track's wire (the track centre
-plus or minus half the M7 width of 32 nm), or if fewer than 1,590 of the 4,780 M7 tracks (a
-third, less three) are reserved.
+plus or minus half the M7 width of 32 nm), or if fewer than a third of the M7 tracks, less
+three, are reserved (1,591 of 4,782).
 
-Every port's own register stands within 8.1 um of its pin on the layouts of release 1.0 (3.2
-to 8.1 um, ``make port-check``), so the wire inside the block on each port path is short and the
+Every port's own register stands within 7.7 um of its pin on the layouts of release 1.1 (3.1
+to 7.7 um, ``make port-check``), so the wire inside the block on each port path is short and the
 timing model's port arcs change little between layouts. The exceptions are the flush register,
-33.1 um from its pin, which lies under patch RAM 0, and the write error flag behind the four
-write strobes, 15.6 to 17.2 um from their pins. Decode pins stand on the west edge below patch
+33.0 um from its pin, which lies under patch RAM 0, and the write error flag behind the four
+write strobes, 9.4 to 11.0 um from their pins. Decode pins stand on the west edge below patch
 RAM 1, allocation pins on the east edge above patch RAM 0.

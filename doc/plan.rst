@@ -253,10 +253,10 @@ cell, and from there on it is held in place through the clock tree and global ro
 whose legalization once pushed the ``s_axi_awready`` register 6 um aside for the cells that they
 added. Left to itself the placer had pulled the decode packet's input register up to 283 um east,
 to the queue entries that it feeds. The flush register cannot stand at its pin, which lies under
-patch RAM 0: it stands west of the macro, 33.1 um from the pin on the signed-off layouts. The four
-write strobes share one register, the write error flag, which they reach through three cells of
-the synthesized netlist, so the flow leaves it to the placer; it stands 15.6 to 17.2 um from
-their pins there (``make port-check`` in the run of ``runs/2026-12-23-closure.rst``). The
+patch RAM 0: it stands west of the macro, 33.0 um from the pin on the layouts of release 1.1.
+The four write strobes share one register, the write error flag, which they reach through three
+cells of the synthesized netlist, so the flow leaves it to the placer; it stands 9.4 to 11.0 um
+from their pins there (``make port-check`` in the run of ``runs/2026-12-23-core-reset-order.rst``). The
 floorplan's own check (``flow/scripts/check_port_registers.tcl``) holds every port register
 within 10 um of its pin, or of the nearest point clear of a macro at the pin.
 
@@ -336,12 +336,13 @@ extraction makes the long SRAM clock branches slower at the fast corner than the
 ``make hold-gap`` compares the two pin by pin after a sign-off run; the timers agree within
 about 1 ps on sign-off's own parasitics, so the gap is the extraction, which reads long clock
 wires slower at sign-off. The round after routing kept 10 ps until sign-off read an end from a
-scan input 6.5 ps below the flow, at +6.9 ps; it now keeps 15 ps. On the signed-off base,
-sign-off reads endpoints under 30 ps at most 9.9 ps below the flow and keeps 14.0 ps of hold,
-and every SRAM input keeps 41.9 ps (``runs/2026-12-21-hold-gap.rst``,
-``runs/2026-12-22-sram-lead-aim.rst``). The clock check runs
-on the flow's extraction and again on sign-off's parasitics of the slow corner, where the SRAM
-leads read 44.0 to 54.9 ps against 52.5 to 56.7 ps.
+scan input 6.5 ps below the flow, at +6.9 ps; it now keeps 15 ps. On the layouts of release
+1.1, sign-off reads endpoints under 30 ps at most 5.7 ps below the flow and keeps 13.1 ps of
+hold, and every SRAM input keeps 33.7 ps (``make hold-gap`` after the recorded run of
+``runs/2026-12-23-core-reset-order.rst``; ``runs/2026-12-21-hold-gap.rst``,
+``runs/2026-12-22-sram-lead-aim.rst``). The clock check runs on the flow's extraction and again
+on sign-off's parasitics of the slow corner, where the SRAM leads read 44.8 to 52.6 ps against
+50.5 to 55.5 ps.
 
 RTL freeze
 ----------
@@ -350,4 +351,7 @@ The RTL is frozen at commit 0473905, with ``PATCH_SLOTS`` at 48. At freeze the s
 netlist had 23,052 cells, and the base signed off then had 31,077 placed cells (4,351 um\ :sup:`2`)
 on a die of 305.9 by 205.5 um with a core of 301.6 by 201.2 um, at 48.9% utilization with the
 macros and taps. Later RTL changes need a reason from a report, a review or a failing test, and
-after base sign-off they come only as ECO patches in ``eco/``.
+after base sign-off they come as ECO patches in ``eco/`` or with a new run of the base and then
+the ECO, both grades signed off again. Release 1.1 is the one such change so far: the core
+reset order (review row S3), made in the RTL with a new run of the base, whose netlist has 23,382
+cells on a die of 306.0 by 205.5 um (``runs/2026-12-23-core-reset-order.rst``).

@@ -548,6 +548,25 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,437
      - ``2026-12-23-release-1.0.rst``
+   * - Core reset order (1fd6b35), new netlist, base and ECO
+     - GDS, whole sign-off: every check but those of the bench (a run list of 13, at most 12
+       allowed, before 020b2c7) and crossings (an entry that no longer matched)
+     - +113.4 / +69.0 (sign-off +131.4)
+     - 0
+     - +15.1 (sign-off +13.1)
+     - 291
+     - router 0, deck 0 judged
+     - 4,420
+     - ``2026-12-23-core-reset-order.rst``
+   * - The same layouts, ``make signoff SIGNOFF_FLAGS=--record`` of 020b2c7, base and ECO
+     - GDS, whole sign-off with ``--record``: base PASS (29 checks), ECO PASS (30)
+     - +131.4 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 291
+     - router 0, deck 0 judged
+     - 4,420
+     - ``2026-12-23-core-reset-order.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``

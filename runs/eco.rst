@@ -12,11 +12,9 @@ reset bound scale with the period.
 Rounds on the released base
 ---------------------------
 
-Run: the release run of release 1.0 (``2026-12-23-release-1.0.rst``), ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone of 84d29fc, whose ``make eco`` ran one round on the
-routed base of the layouts of 126f48c, with the ECO's whole sign-off alongside the base's.
-``make signoff SIGNOFF_FLAGS=--record`` of 8bcbeaf read the same. TNS is 0 wherever WNS is
-positive.
+Run: ``make signoff SIGNOFF_FLAGS=--record`` of 020b2c7, whose ``make eco`` ran one round on the
+routed base of the layouts of 1fd6b35 (release 1.1), with the ECO's whole sign-off alongside the
+base's. TNS is 0 wherever WNS is positive.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +27,19 @@ positive.
      - Cells touched (budget 3%)
      - SLVT share
    * - 1, round's own extraction, before and after
-     - +36.2, 0
-     - +223.9, 0
-     - +33.7, 0
+     - +34.0, 0
+     - +233.7, 0
+     - +31.8, 0
      - +15.1, 0
-     - 0 of 31,913 (limit 957)
-     - 15.46%
+     - 0 of 31,603 (limit 948)
+     - 15.63%
    * - 1, whole sign-off
-     - +88.3, 0
-     - +303.9, 0
-     - +33.3, 0 (functional and shift)
-     - +14.0, 0 (functional and shift)
+     - +87.0, 0
+     - +305.1, 0
+     - +30.8, 0 (functional and shift)
+     - +13.1, 0 (functional and shift)
      - 0 (``eco_touched_pct`` 0.0)
-     - 15.46% (``scripts/vt_share.py``)
+     - 15.64% (``scripts/vt_share.py``)
 
 The round has nothing to do at 1,066.7 ps because the base flow already repairs against that
 period (``REPAIR_PERIOD_PS`` in ``flow/Makefile.inc``), while the base's constraints and
@@ -130,6 +128,10 @@ whole sign-off read, at 1,066.7 ps:
      - Setup at SS (ps)
      - Hold at FF (ps)
      - Note
+   * - 126f48c, release 1.0
+     - +88.3
+     - +14.0
+     - SLVT 15.46%, 0 of 31,913 cells touched
    * - 492c0c8, banks 4 and 6 facing east
      - +44.7
      - +11.4

@@ -26,7 +26,7 @@ RTL = {
 # number: (miter, {source: (mutated file, [(text, replacement)])}, defines,
 #          registers that start free)
 MUTANTS = {
-    11: ("csr_miter", {
+    12: ("csr_miter", {
             "useq_sync2.sv": ("useq_sync2_stuck.sv", [
                 ("module useq_sync2 (", "module useq_sync2_stuck ("),
                 ("scan_mode ? data_in : second_stage;", "scan_mode ? data_in : 1'b0;")])},
