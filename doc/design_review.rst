@@ -116,8 +116,8 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
        the readies fall completes with SLVERR and changes nothing, unless the core domain had
        already carried it out. ``axi_rst_n`` is shared with the master, so its own assertion
        needs no gate
-     - ``core_reset``, ``core_reset_port`` (assertion in each core cycle of an ``axi_clk``
-       period, with AR, AW and W always offered)
+     - ``core_reset``, whose sweep of 90 resets asserts in each core cycle of an ``axi_clk``
+       period with AR, AW and W always offered
    * - S4
      - A reset that asserts asynchronously reaches flops of the other, running domain, which
        can capture it in different cycles and hang the handshake
@@ -125,7 +125,7 @@ covers it. Runs are those of the top-level testbench (``+test=NAME``) unless nam
      - The core domain sees the AXI reset only through a two-stage synchronizer of its own
        clock, which synchronizes assertion and release. The AXI domain sees a core reset only
        through the core reset order's registers, which took it at least a core cycle earlier
-     - ``axi_reset``, ``core_reset``, ``core_reset_port``; crossings check of the sign-off run
+     - ``axi_reset``, ``core_reset``; crossings check of the sign-off run
    * - S5
      - Power via stacks from M6 to M8 land on M7 and can cut the tracks reserved for the
        core's wiring, which block checks do not see

@@ -58,7 +58,7 @@ order's second register, on ``core_clk`` paths. A level above that times these p
 the same arcs, and the views' functional SDC sets the variable for that. On the layouts of
 release 1.1, with sign-off's parasitics at the slow corner, the slack is 334.3 ps on
 ``dec_ready``, 653.5 ps on the order's first register and at least 291.7 ps on the AXI side at
-900 MHz, and 307.7, 609.1 and 247.3 ps at 937.5 MHz (``runs/2026-12-23-core-reset-order.rst``).
+900 MHz, and 307.7, 609.1 and 247.3 ps at 937.5 MHz (``runs/2026-12-23-release-1.1.rst``).
 
 Scan
 ----
@@ -78,7 +78,7 @@ Liberty files and fails unless every delay arc, interpolated at common index poi
 at the slow corner than at the typical one and slower there than at the fast one, so that a
 fast view carrying slow delays, which would hide hold misses at the level above, cannot pass.
 On the layouts of release 1.1 sign-off reads 13.1 ps of hold at the fast corner in both modes
-and 30.8 ps in scan shift at the slow corner (``runs/2026-12-23-core-reset-order.rst``). Flat timing
+and 30.8 ps in scan shift at the slow corner (``runs/2026-12-23-release-1.1.rst``). Flat timing
 at the level above usually reads a few picoseconds less hold than the block alone, so it should
 still close without repair inside the block.
 
