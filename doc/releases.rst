@@ -36,7 +36,9 @@ same items as release 1.0, now from the layouts of 1fd6b35:
      - ``signoff/useq.toml`` and ``signoff/useq_eco.toml`` with the locked limits
        ``signoff/useq.limits.toml``, and ``signoff/pending``, which is empty
 
-The release ships with the open items listed in the README: global-route overflow of 218 tracks
+The release ships with the open items listed in the README: the test command's equivalence of
+the placed netlist with the RTL ends inconclusive (sign-off's equivalence checks pass),
+global-route overflow of 218 tracks
 after the repairs, an SLVT share of 15.6% that no target asks for, 15 paths from ``axi_rst_n``
 listed as ``other`` crossings, hold of 13.1 ps at FF with a gap between the two extractions, the
 spread between placer draws, the layout flow's reset bound at the base period, the flush register
