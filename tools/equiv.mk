@@ -22,7 +22,11 @@ $(PLACED_NETLIST): $(FLOW_OUT)/3_3_place_gp.def $(USEQ_ROOT)/flow/scripts/write_
 
 $(SCANLESS_NETLIST): $(PLACED_NETLIST)
 
-equiv: $(EQUIV_NETLIST)
+# The synthesis run writes the words file and the stages beside its netlist.
+EQUIV_WORDS = $(basename $(SYNTH_OUT)).words.v
+EQUIV_STAGES = $(basename $(SYNTH_OUT)).stages
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_OUT)
 	$(call timed,SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_LIBS='$(EQUIV_LIBS)' \
 	    EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-	    $(EQUIV_SCRIPT) $(EQUIV_DIR) $(EQUIV_NETLIST) $(RTL_FILES),equiv)
+	    $(EQUIV_SCRIPT) $(EQUIV_DIR) $(EQUIV_NETLIST) $(EQUIV_WORDS) $(EQUIV_STAGES) $(RTL_FILES),equiv)

@@ -51,7 +51,12 @@ if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# References for the equivalence check, beside the netlist; neither changes the netlist. The
+# words file is the design as read, with the flops of this netlist under their names, for a
+# proof register by register. The stages guide the proof against the RTL.
+set equiv_base [file rootname $netlist]
+file delete -force $equiv_base.stages
+synthesize -words $equiv_base.words.v -stages $equiv_base.stages
 write_netlist $netlist
 report_results > $report_dir/synth_results.txt
 report_cell_usage -flat > $report_dir/synth_cells.txt
