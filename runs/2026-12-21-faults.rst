@@ -64,7 +64,7 @@ items too, so the messages expected of the two floorplan faults (the item's labe
 on the clean copy as well. The expected messages now begin with ``FAIL:``. The faults check then
 passed 6 of 6 in 106 s, 7 of 7 in 77 s once the four-state entry was added, and 2 of 2 for the
 ECO in 6 s. By hand, the four-state run on the planted RTL stopped with ``unknown control
-output: dec_ready=x``, and the ECO proof on the changed netlist ended ``NOT-EQUIVALENT``
+output: dec_ready=x``, and the ECO proof on the changed netlist found it not equivalent
 (``tools/README.rst``, Equivalence).
 
 Whole sign-off

@@ -51,18 +51,17 @@ The test command
 
 ``.ci/run`` on a fresh clone of 599362e with an empty ``HOME`` passed the sign-off subset (lock,
 design, bench, coverage, mutants), placement and the flow checks, and then failed in the
-equivalence of the placed netlist with the RTL::
-
-   Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a
-   register that has no partner, such as a copy or a cloned clock gate
-   diagnosis: 610 registers have no partner
+equivalence of the placed netlist with the RTL: the proof ended without an answer, since the
+checker could not pair the registers one to one, and it left 610 registers without a partner
+(the messages are in ``tools/README.rst``, Equivalence).
 
 The 256 reference registers that it names are unreset data registers (bits of
 ``u_store.even_line_q`` and ``odd_line_q``, ``u_decq.input_packet_q``, ``u_nxt.condition_q``,
 ``u_store.word_value`` and ``word_op``), whose netlist flops keep their names. The same job at 4
-threads ends the same way. The job's other settings allow no mode that pairs registers and
-lets their polarity differ without a named reset, so the check stays as it is and fails. The
-cause is not found. Sign-off's ``equiv`` and ``rtl`` checks passed on the synthesized and
+threads ends the same way. The checker's other settings allowed no proof that pairs registers and
+lets a flop hold the complement of its partner without a named reset, so the check stayed as it
+was and failed. The cause was not found then; ``2026-12-23-equivalence.rst`` follows it up, and
+since a9d92a0 the step passes. Sign-off's ``equiv`` and ``rtl`` checks passed on the synthesized and
 routed netlists in the run above, and ``make eco-equiv`` passed. The test command stopped at the
 failed step, so it now runs every step and fails at the end (f268fbe). Its last two steps,
 run by hand in the same clone, passed: the early sign-off of the placed DEF (SIGNOFF PARTIAL,

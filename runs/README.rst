@@ -576,6 +576,16 @@ taps. Records of the runs that decided something are beside this file.
      - router 0, deck 0 judged
      - 4,420
      - ``2026-12-23-release-1.1.rst``
+   * - Equivalence step: releases 1.0 and 1.1 and the commits between, placed; the two proofs
+       of a9d92a0 on the placed netlist and on release 1.1's routed base and ECO
+     - global placement (the three commits); equivalence, layouts unchanged
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - as placed
+     - ``2026-12-23-equivalence.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``

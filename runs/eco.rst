@@ -101,10 +101,9 @@ closed it with one more resized cell.
      - 110 (0.36%)
      - 5.92%
 
-``make eco-equiv`` proved both rounds equal to the frozen netlist (``EQUIVALENT (exit 0) ...
-mode strict, register by register``, five seconds each). With one ``AND2x2`` of the round's
-netlist changed to ``OR2x2`` the same check ended ``NOT-EQUIVALENT (exit 1)`` and named the
-gate that drives ``dec_ready``. Sign-off's ``frozen`` check on the first test layout (on an
+``make eco-equiv`` proved both rounds equal to the frozen netlist, register by register (five
+seconds each). With one ``AND2x2`` of the round's netlist changed to ``OR2x2`` the same check
+found them not equivalent and named the gate that drives ``dec_ready``. Sign-off's ``frozen`` check on the first test layout (on an
 earlier base, at 950 ps) found no change of ports, pins, outline, logic or clock tree, and
 counted 2 cells added, 147 resized and 9 moved, exactly what the rounds had counted.
 
