@@ -1,6 +1,23 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Commit 619d883, signed off by the release run of that commit
+(``runs/2026-12-23-release-1.2.rst``). The documents and records of the commits after it do not
+change anything that the build reads.
+
+It is release 1.1 with the test command's equivalence step mended: synthesis also writes the
+design as it read it, with the netlist's flops under their names, and the stages of its run,
+and the step proves the placed netlist register by register against the first and, in mode
+replace, against the RTL with the stages as hints (``runs/2026-12-23-equivalence.rst``). The
+netlist, the layouts and the views are those of release 1.1, byte for byte but for the GDS
+files, whose geometry is the same. It contains the same items as release 1.1, and ships with
+the same open items, but for the inconclusive equivalence step, which is now an item of what
+the step does not prove: registers pair by name only against the design as synthesis read it,
+and against the RTL the registers are free.
+
 Release 1.1
 -----------
 
@@ -37,7 +54,8 @@ same items as release 1.0, now from the layouts of 1fd6b35:
        ``signoff/useq.limits.toml``, and ``signoff/pending``, which is empty
 
 The release ships with the open items listed in the README: the test command's equivalence of
-the placed netlist with the RTL ends inconclusive (sign-off's equivalence checks pass),
+the placed netlist with the RTL ends inconclusive (sign-off's equivalence checks pass; mended in
+release 1.2),
 global-route overflow of 218 tracks
 after the repairs, an SLVT share of 15.6% that no target asks for, 15 paths from ``axi_rst_n``
 listed as ``other`` crossings, hold of 13.1 ps at FF with a gap between the two extractions, the

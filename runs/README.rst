@@ -586,6 +586,15 @@ taps. Records of the runs that decided something are beside this file.
      - not routed
      - as placed
      - ``2026-12-23-equivalence.rst``
+   * - Release run of release 1.2 from a clean clone of 619d883, base and ECO
+     - GDS, whole sign-off with the release bars: PASS (base 30 checks, ECO 31), lock and record compared
+     - +131.4 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 291
+     - router 0, deck 0 judged
+     - 4,420
+     - ``2026-12-23-release-1.2.rst``
    * - Timing ECO round 1 at 1,066.7 ps
      - ECO, whole sign-off
      - see ``eco.rst``
