@@ -48,7 +48,16 @@ are the difference.
 
 ``make signoff`` does not run ``make equiv``; the test command does. ``.ci/run`` on a fresh clone
 of a9d92a0, whose build inputs are those of this commit, passed all six steps
-(``2026-12-23-equivalence.rst``).
+(``2026-12-23-equivalence.rst``), and so did ``.ci/run`` on a fresh clone of bf2ec47, the commit
+that records this run, with an empty ``HOME`` (14:08:17 to 14:16:24 UTC)::
+
+   ci: signoff passed in 386 s
+   ci: place passed in 33 s
+   ci: flow_checks passed in 14 s
+   ci: equiv passed in 7 s
+   ci: signoff_early passed in 47 s
+   ci: vt_share passed in 0 s
+   ci: 6 passed, 0 failed
 
 Build outputs compared
 ----------------------
