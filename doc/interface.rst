@@ -562,8 +562,9 @@ Requests that meet
    * - ``LOCK`` set
      - Later store writes get SLVERR, until ``core_rst_n``
    * - AXI transfer when ``core_rst_n`` asserts
-     - A write that the core domain carried out by C1 completes normally, and any other transfer
-       taken by A gets SLVERR and changes nothing (see Resets)
+     - A write that the core domain carried out by C1 completes normally, a read taken before
+       C1 gets OKAY by A or SLVERR, and any other transfer taken by A gets SLVERR and changes
+       nothing (see Resets)
    * - Flush in the cycle in which a macro-op is accepted
      - The macro-op is discarded
    * - Flush and ``alloc_credit`` in one cycle
@@ -614,9 +615,10 @@ released. An assertion or release just before an edge may count from the next ed
 Until the core logic takes the reset the sequencer runs on. The slots that it shows in those
 cycles are undefined, and allocation, which ``core_rst_n`` resets too, must discard them. A
 flush in those cycles acts as usual. The stores keep their contents. A write that the core
-domain carried out at C1 or before completes normally. Every other transfer taken by A and not
-yet answered completes with SLVERR and changes nothing. So does a write of which only the
-address or only the data was taken by A, even when its other half is taken after the reset ends.
+domain carried out at C1 or before completes normally. A read taken before C1 gets OKAY by A,
+with its value from before the reset, or SLVERR. Every other transfer taken by A and not yet
+answered completes with SLVERR and changes nothing. So does a write of which only the address or
+only the data was taken by A, even when its other half is taken after the reset ends.
 A response already shown on B or R is held until it is taken, as AXI requires. Because ``RUN``
 is 0 after the reset, no macro-op is accepted until software sets it.
 
